@@ -175,3 +175,7 @@ signoff: eco
 	  "scan flush rejects a bad input=$(MAKE) --no-print-directory test_scan_flush ODB=$(ECO_WORK)/6_final.odb" \
 	  "four-state simulation after reset=$(MAKE) --no-print-directory four_state ODB=$(ECO_WORK)/6_final.odb" \
 	  "four-state simulation rejects a bad input=$(MAKE) --no-print-directory test_four_state ODB=$(ECO_WORK)/6_final.odb"
+
+# leakage recovery on the signed-off database, and the hand-off views
+-include flow/recover.mk
+-include flow/views.mk

@@ -5,11 +5,12 @@ export PLATFORM = asap7
 export REFINER_ROOT ?= $(realpath $(dir $(DESIGN_CONFIG))/..)
 export REFINER_FLOW = $(REFINER_ROOT)/flow
 export REFINER_SDC = $(REFINER_ROOT)/constraints/refiner_func.sdc
+export REFINER_FLOW_SDC = $(REFINER_ROOT)/constraints/refiner_flow.sdc
 export REFINER_SHIFT_SDC = $(REFINER_ROOT)/constraints/refiner_shift.sdc
 
 # sources
 export VERILOG_FILES = $(sort $(wildcard $(REFINER_ROOT)/rtl/*.v))
-export SDC_FILE = $(REFINER_SDC)
+export SDC_FILE = $(REFINER_FLOW_SDC)
 export SYNTH_HDL_FRONTEND = slang
 export LUMA_BINS ?= 6
 export VERILOG_TOP_PARAMS = LUMA_BINS $(LUMA_BINS)

@@ -1,42 +1,120 @@
-# ECO on the routed block: new cells placed beside fixed ones, their nets routed incrementally
+# repair ECO on the routed block
+# Mends the setup and hold endpoints that the flow's repair left, as the flow's
+# constraints see them with extracted parasitics. New and resized cells are
+# legalized with the rest locked, and only their nets and their neighbours'
+# nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
-remove_fillers
+set dbu [$block getDbUnitsPerMicron]
 
+set ::clock_tree_built 1
+read_sdc $::env(REFINER_FLOW_SDC)
+source $::env(REFINER_FLOW)/layer_rc.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+proc slack_report {label} {
+  foreach corner {slow fast} {
+    utl::info FLW 591 "$label $corner: setup [format %.1f [sta::worst_slack -max -corner $corner]] ps,\
+      hold [format %.1f [sta::worst_slack -min -corner $corner]] ps"
+  }
+}
+slack_report "before the ECO"
+
+set setup_margin 5
+set hold_margin 10
+set setup_short [expr {[sta::worst_slack -max] < $setup_margin}]
+set hold_short [expr {[sta::worst_slack -min] < $hold_margin}]
+if {!$setup_short && !$hold_short} {
+  utl::info FLW 592 "no endpoint within the margins, the routed block is left as it is"
+  orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
+  return
+}
+
+# the cells as routed, to find what the repair adds, resizes or moves
 set before {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend before $inst
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+if {$hold_short} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+}
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
+
+# legalize the new and resized cells around the locked ones
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-set nets_before [llength [$block getNets]]
-
-global_route -start_incremental
-source $::env(REFINER_FLOW)/scan_eco.tcl
 detailed_placement
-foreach inst $before { $inst setPlacementStatus PLACED }
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# nets whose pins moved to new cells are routed again
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[string match scan_enable_* $name] || [string match scan_in_* $name] || [string match *_rst_n_delay_* $name]} {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed $inst
   }
 }
-foreach inst $eco_cells {
-  set net [[$inst findITerm A] getNet]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+utl::info FLW 593 "[llength $changed] cells added, resized or moved"
+
+# A new cell can take the access points of a neighbour's pins, and the router
+# then stops on a net that was not touched (DRT-1231), so the nets of every
+# cell within two rows of a changed one are routed again too.
+set reach [expr {round(2.2 * $dbu)}]
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $reach}]} {$x <= [$box xMax] / $reach} {incr x} {
+    for {set y [expr {[$box yMin] / $reach}]} {$y <= [$box yMax] / $reach} {incr y} {
+      dict lappend bins "$x $y" $inst
+    }
+  }
 }
+set reroute {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $reach - 1}]} {$x <= [$box xMax] / $reach + 1} {incr x} {
+    for {set y [expr {[$box yMin] / $reach - 1}]} {$y <= [$box yMax] / $reach + 1} {incr y} {
+      if {![dict exists $bins "$x $y"]} continue
+      foreach neighbour [dict get $bins "$x $y"] {
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          dict set reroute [$net getName] $net
+        }
+      }
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 594 "$destroyed nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+slack_report "after the ECO"
 orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb

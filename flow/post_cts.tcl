@@ -1,6 +1,6 @@
 # port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
-read_sdc $::env(REFINER_SDC)
+read_sdc $::env(REFINER_FLOW_SDC)
 estimate_parasitics -placement
 source $::env(REFINER_FLOW)/hang_macro_clocks.tcl
 

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 551 "$swapped flops swapped to scan flops, $plain plain flops left"
 
 # the exceptions named the replaced flops, so the constraints are read again to bind the scan flops
-read_sdc $::env(REFINER_SDC)
+read_sdc $::env(REFINER_FLOW_SDC)
 
-check_constraints [list $::env(REFINER_SDC) $::env(REFINER_SHIFT_SDC)]
+check_constraints [list $::env(REFINER_SDC) $::env(REFINER_SHIFT_SDC) $::env(REFINER_FLOW_SDC)]
 check_endpoints

@@ -18,7 +18,7 @@ stamps="$work/stamps"
 
 stage_inputs() {
   case "$1" in
-    1) echo rtl/*.v rtl/macro/*.v constraints/refiner_func.sdc flow/config.mk ;;
+    1) echo rtl/*.v rtl/macro/*.v constraints/refiner_func.sdc constraints/refiner_flow.sdc flow/config.mk ;;
     2) echo flow/outline.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
          flow/check_supplies.tcl flow/checks.tcl flow/geometry.tcl constraints/refiner_shift.sdc ;;
     3) echo flow/stitch.tcl flow/check_place.tcl flow/report_place.tcl ;;

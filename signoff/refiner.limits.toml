@@ -81,3 +81,15 @@ max = 20
 [[goal]]
 figure = "bench_grid_pass_cycles"
 max = 150000
+
+# outline at RTL freeze: 53% starting utilization, 2:1 with the long edge west
+[[goal]]
+figure = "die_area_um2"
+min = 36950
+max = 37100
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.99
+max = 2.01
