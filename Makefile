@@ -35,7 +35,7 @@ ci:
 	  "sign-off early on the placed database=signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(CI_WORK)/early"
 
 .PHONY: synth floorplan place cts route final check_floorplan test_check_floorplan start_utilization test_start_utilization
-.PHONY: vt_shares test_vt_shares picture power_sources clean_flow
+.PHONY: vt_shares test_vt_shares picture picture_routed power_sources clean_flow
 
 STAGES = LUMA_BINS=$(LUMA_BINS) DONT_USE='$(DONT_USE)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' flow/stages.sh
 
@@ -77,6 +77,12 @@ test_start_utilization:
 
 picture:
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/doc/images/placement.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl
+
+# the routed block with its clock tree
+ROUTED_ODB ?= $(RESULTS)/6_final.odb
+picture_routed:
+	PICTURE_ODB=$(ROUTED_ODB) PICTURE_PNG=$(CURDIR)/doc/images/routed.png PICTURE_CLOCK=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl
 
 # bump points for the drop analysis, written into the sign-off configuration

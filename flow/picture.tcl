@@ -20,6 +20,15 @@ proc save_picture {} {
     incr group
   }
 
+  # the clock tree on a routed block
+  if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        select -type Net -name [$net getName] -highlight $group
+      }
+    }
+  }
+
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   save_image -resolution [expr {$height / 900.0}] $::env(PICTURE_PNG)
 }

@@ -192,8 +192,9 @@ set length [stitch $block $core_chains [location_order [dict get $domains cfg_cl
 utl::info FLW 563 "chain $core_chains on cfg_clk: $length flops"
 
 # scan enable tree
-# scan_en reaches every scan flop and clock gate, about 10,000 pins. A BUFx4f
-# drives each 12 um tile of them and a BUFx12f each 48 um tile of those; the
+# scan_en reaches every scan flop and clock gate, about 10,000 pins. Where the
+# timing-driven placement has not buffered it already, a BUFx4f drives each
+# 12 um tile of them and a BUFx12f each 48 um tile of those, and the
 # placement's repair then buffers the trunk from the port's buffer.
 proc tree_insert {block net loads master name x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -241,30 +242,33 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm SE] getNet]
   if {$net ne "NULL" && $net ni $enable_nets} { lappend enable_nets $net }
 }
-if {[llength $enable_nets] != 1} {
-  utl::error FLW 569 "scan enable reaches the scan flops on [llength $enable_nets] nets, one expected"
+if {[llength $enable_nets] > 1} {
+  utl::info FLW 571 "scan enable already reaches the scan flops on [llength $enable_nets] buffered nets, so no tree is added"
+} elseif {[llength $enable_nets] == 1} {
+  set enable [lindex $enable_nets 0]
+  set sinks {}
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_inputs {}
+  set leaves 0
+  dict for {tile group} [tiles_of $sinks [expr {12.0 * $dbu}]] {
+    lassign [centre_of $group] x y
+    set leaf [tree_insert $block $enable $group BUFx4f_ASAP7_75t_L scan_enable_leaf_$leaves $x $y]
+    lappend leaf_inputs [$leaf findITerm A]
+    incr leaves
+  }
+  set trunks 0
+  dict for {tile group} [tiles_of $leaf_inputs [expr {48.0 * $dbu}]] {
+    lassign [centre_of $group] x y
+    tree_insert $block $enable $group BUFx12f_ASAP7_75t_L scan_enable_trunk_$trunks $x $y
+    incr trunks
+  }
+  utl::info FLW 570 "scan enable: [llength $sinks] pins under $leaves leaf and $trunks trunk buffers"
+} else {
+  utl::error FLW 569 "no scan flop has a scan enable net"
 }
-set enable [lindex $enable_nets 0]
-set sinks {}
-foreach iterm [$enable getITerms] {
-  if {[$iterm isInputSignal]} { lappend sinks $iterm }
-}
-set dbu [$block getDbUnitsPerMicron]
-set leaf_inputs {}
-set leaves 0
-dict for {tile group} [tiles_of $sinks [expr {12.0 * $dbu}]] {
-  lassign [centre_of $group] x y
-  set leaf [tree_insert $block $enable $group BUFx4f_ASAP7_75t_L scan_enable_leaf_$leaves $x $y]
-  lappend leaf_inputs [$leaf findITerm A]
-  incr leaves
-}
-set trunks 0
-dict for {tile group} [tiles_of $leaf_inputs [expr {48.0 * $dbu}]] {
-  lassign [centre_of $group] x y
-  tree_insert $block $enable $group BUFx12f_ASAP7_75t_L scan_enable_trunk_$trunks $x $y
-  incr trunks
-}
-utl::info FLW 570 "scan enable: [llength $sinks] pins under $leaves leaf and $trunks trunk buffers"
 
 # every scan flop is on a chain, and no scan input is left on its own output
 set open 0
