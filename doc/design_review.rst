@@ -82,7 +82,8 @@ flow run that covers the finding. Bench runs are named by their plusargs
        source point a bump scaled to 3.5%.
      - M7 straps added, each rail has its own 50 um bump grid, and the
        power sources are points across each pad. Grid designed for 1.5%.
-     - signoff ir check (not yet run), grid drop at placement
+     - signoff ir check, run 004: 1.47% (10.3 mV) at 63.3 mW, with the
+       macros' power as an estimate
    * - 9
      - The east weight macro's pins faced the back of the west one
      - medium
@@ -157,11 +158,15 @@ flow run that covers the finding. Bench runs are named by their plusargs
    * - 17
      - The locked cell count is twice the requirements' estimate
      - low
-     - The locked ``cells = 96000`` lets the synthesized netlist reach
-       144,000 cells against an estimate of about 48,000.
-     - Listed as an open item of the specification's limits. The design is
+     - The locked ``cells = 96000`` is the planned size. Sign-off's size
+       check counts the synthesized netlist without its buffers and ties and
+       allows 1.5 times the planned size, so it passes up to 144,000 such
+       cells, with buffers and ties on top, against an estimate of about
+       48,000.
+     - None needed. The frozen RTL synthesizes to 61,555 cells in all
+       (run 004), well under the bar with its buffers counted. The design is
        neither padded nor cut.
-     - synthesis cell count (runs/)
+     - size check of the run 004 sign-off, synthesis cell count (runs/)
    * - 18
      - An early end took its copy decision a cycle after a complete frame's
        end

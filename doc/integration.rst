@@ -1,81 +1,329 @@
 Integration notes
 =================
 
-The refiner is one hardened block for each ISP pipe. It is placed on the
-pipe's channel with its west edge towards the pipe, and it is fed power from
-the SoC's bumps over the block. This page gives what the integrator must
-provide and keep. The ports, registers and protocols are in
-``interface.rst``.
+The refiner is a hardened ASAP7 block, one for each ISP pipe, that turns the
+NPU's coarse class map and the full-resolution luma into four class weights
+and two 12-bit colour gains for every pixel, at one pixel per core_clk cycle
+(1.1 GHz). It is placed with its west edge on the pipe's channel, contains
+eight SRAM macros and 71,685 placed cells, and is fed from the SoC's bumps
+through its own M8 and M9 mesh. The ports, registers and protocols are
+specified in the Refiner interface. The figures on this page are from run
+004, the routed database of record, which is not yet signed off (see Not
+checked).
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The outline is a 2:1 rectangle with the long edge west. The west edge holds,
-from north to south, the output interface, the pixel input and the coarse
-map, each with its most significant bit to the north. The clocks, resets,
-register port and scan ports are on the north edge. Signals use M2 to M7
-inside the block, and M8 and M9 carry only power, so the top can route
-over the block on M8 and M9 alone.
+The die is 136.08 x 272.16 um with the long edge west. Pins are on the west
+edge (M4, every 2.256 um, four pitches between groups) and on the north edge
+(M5, every 0.384 um, west of the weight macros). Buses are placed most
+significant bit first, in the order of the table. Positions are pin centres
+from the die origin.
 
-Clocks and timing budgets
--------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Edge, order
+     - Pins
+     - Position (um)
+   * - west, 1 (north)
+     - out_valid, out_ready, out_sof, out_eol, out_weight[31:0],
+       out_saturation_gain[11:0], out_hue_gain[11:0]
+     - y = 268.00 to 134.89
+   * - west, 2
+     - pix_valid, pix_ready, pix_sof, pix_eol, pix_luma[9:0]
+     - y = 123.61 to 94.28
+   * - west, 3 (south)
+     - map_valid, map_ready, map_data[31:0]
+     - y = 83.00 to 8.56
+   * - north, west to east
+     - scan_out[15:0], scan_in[15:0], scan_mode, scan_en, cfg_rdata[31:0],
+       cfg_ack, cfg_wdata[31:0], cfg_addr[7:0], cfg_write, cfg_req,
+       cfg_rst_n, cfg_clk, core_rst_n, core_clk
+     - x = 3.18 to 46.19
+
+Signals inside the block use M2 to M7. M8 and M9 hold the block's power mesh,
+1.6 um straps with VDD and VSS alternating every 4 um. The weight macros lie
+along the north edge east of the pins, the accumulation banks in the
+south-east and the coarse-row macros in the south-west (Refiner
+specification, Floorplan).
+
+Clocks and resets
+-----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Clock
+     - Mode
+     - Period
+     - Uncertainty, setup and hold
+   * - core_clk
+     - func
+     - 909 ps (1.1 GHz)
+     - 27.3 ps, 8 ps
+   * - cfg_clk
+     - func
+     - 4 ns (250 MHz), asynchronous to core_clk
+     - 120 ps, 8 ps
+   * - core_clk, cfg_clk
+     - shift
+     - 10 ns (100 MHz)
+     - 300 ps, 8 ps
+
+The block synchronizes between the two clocks itself. The port budgets count
+from the mean clock arrival at the block's port registers, so the SoC's tree
+must be balanced to the clock latency that the Liberty views give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time, clock running
+   * - core_rst_n
+     - core_clk
+     - 2 cycles, 1.818 ns
+   * - cfg_rst_n
+     - cfg_clk
+     - 2 cycles, 8 ns
+
+Each reset clears its two-stage synchronizer asynchronously, and the
+synchronizer holds its domain in reset until the second rising edge after
+the reset port rises. Every other flop is reset synchronously, and the
+register file's clock gates open on the reset. In functional mode a short
+assertion is therefore stretched to at least one full cycle. In scan mode
+the synchronizer is bypassed and the port drives its domain directly, so the
+port itself must span a low clock phase and the following rising edge, which
+takes more than one cycle. Two cycles of the domain's clock cover both
+modes, and the testbench applies resets of that length alone and together.
+The effect of each reset and the software's duties after it are given in the
+Refiner interface (Resets, Integration rules).
+
+Port budgets
+------------
+
+The figures are the delays outside the block, as the SDC sets them. They
+count from the mean clock arrival at the block's port registers, which
+sign-off holds within 5% of the period of the mean (45.5 ps for core_clk).
+Inputs are timed with a BUFx2_ASAP7_75t_R driver and outputs with a 10 fF
+load, and the minimum delays are 0 ps. The specification's limits set the
+interface budgets. The sign-off configuration holds the other ports to at
+least the tightest core_clk budget (360 ps in, 410 ps out).
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - Ports
      - Clock
-     - Input delay (max)
-     - Output delay (max)
-   * - pix_ and out_ready
-     - core_clk, 909 ps
-     - 360 ps
-     - 410 ps
-   * - map_
+     - Input (ps)
+     - Output (ps)
+     - Limit
+   * - pix_valid, pix_sof, pix_eol, pix_luma, out_ready
      - core_clk
-     - 500 ps
-     - 410 ps
-   * - out_
+     - 360
+     -
+     - specification
+   * - pix_ready, map_ready, out_valid, out_sof, out_eol, out_weight,
+       out_saturation_gain, out_hue_gain
      - core_clk
-     - 360 ps (out_ready)
-     - 410 ps
-   * - cfg_
-     - cfg_clk, 4 ns
-     - 2 ns
-     - 2 ns
-   * - scan_
-     - both at 10 ns in shift mode
-     - 3 ns
-     - 3 ns
+     -
+     - 410
+     - specification
+   * - map_valid, map_data
+     - core_clk
+     - 500
+     -
+     - specification
+   * - cfg_req, cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata
+     - cfg_clk
+     - 2,000
+     - 2,000
+     - specification
+   * - scan_in[14:0], scan_out[14:0]
+     - core_clk
+     - 360
+     - 410
+     - sign-off configuration
+   * - scan_in[15], scan_out[15]
+     - cfg_clk
+     - 2,000
+     - 2,000
+     - sign-off configuration
+   * - core_rst_n
+     - none
+     - 909 inside the block
+     -
+     - sign-off configuration
+   * - cfg_rst_n
+     - none
+     - 4,000 inside the block
+     -
+     - sign-off configuration
+   * - scan_en, scan_mode
+     - held at 0
+     -
+     -
+     -
 
-The budgets count from the mean clock arrival at the block's port
-registers, which are balanced within 5% of the period. Every port is
-modelled with a BUFx2 driver and a 10 fF load. core_clk and cfg_clk are
-asynchronous, and the block synchronizes between them itself.
+The resets are asserted asynchronously and reach only their synchronizers'
+clear pins, so they have a bound inside the block and no hold check. In
+shift mode scan_en and scan_mode are held at 1, and each port is budgeted
+3,000 ps in and out against its domain's clock: core_clk for the pixel, map
+and output ports, core_rst_n and chains 0 to 14, and cfg_clk for the
+register port, cfg_rst_n and chain 15. The specification's limit for the
+scan ports while shifting is 3 ns.
 
-Resets
-------
-
-core_rst_n and cfg_rst_n are asynchronous inputs, each held low for at least
-two cycles of its own clock with the clock running. Either can be asserted
-alone. After core_rst_n the software configures the block again and the map
-source restarts at the first word of a frame. The register port master is
-reset with cfg_rst_n, or drops cfg_req while it is low.
-
-Test
+Scan
 ----
 
-scan_en and scan_mode are held low in functional mode. In shift mode both
-clocks run at 100 MHz with scan_en and scan_mode high. There are 16 chains,
-0 to 14 on core_clk and 15 on cfg_clk. The chains invert, because the kit's
-scan flops have only QN.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain (run 004)
+   * - 0 to 14
+     - core_clk
+     - 671 or 672, 10,068 in all
+   * - 15
+     - cfg_clk
+     - 46
+
+Chain k runs from scan_in[k] to scan_out[k]. While shifting, both clocks
+run at 100 MHz, scan_en and scan_mode are 1, and both resets are held high.
+scan_en selects the scan input of each scan flop and opens each clock gate
+through its test enable. scan_mode bypasses both reset synchronizers, so
+that the reset ports reach their domains directly during capture. In
+functional mode both are held at 0. A load takes 672 shift cycles (6.72 us).
+
+The kit's scan flop (SDFH) has only a QN output, and each flop's scan input
+takes the previous flop's QN, so the chains invert. A chain's output is the
+complement of its input when its length plus the inverters on its links is
+odd. The flop order of each chain, and with it the polarity, is in the
+netlist view. The four flops of the reset synchronizers have an asynchronous
+clear and are on no chain, and no chain ends on a synchronizer's first
+stage. A flush through all 16 chains passed on the database of run 004.
 
 Power
 -----
 
-One supply pair (VDD and VSS) at 0.7 V nominal, 0.63 V at the slow corner.
-The block's grid ends in an M8 and M9 mesh, and each rail expects its own
-bumps on a 50 um grid over the block. The static drop inside the block is
-designed for 1.5% of the supply at the workload's power, of the
-specification's 2% limit. The rest of the drop budget belongs to the SoC's
-grid above the bumps.
+The block has one supply pair, VDD and VSS, at 0.7 V (TT) and 0.63 V at the
+slow corner. The drop analysis of run 004 fed each rail from its own bumps on
+a 50 um grid, each bump a 16 um pad fed at points 4 um apart along the M9
+straps of its rail beneath it. The SoC's bumps must be at least this dense
+for the drop figure to hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um from the die origin)
+     - Bumps
+     - Feed points
+   * - VDD
+     - x = 25, 75, 125 and y = 25, 75, 125, 175, 225
+     - 15
+     - 120
+   * - VSS
+     - x = 50, 100 and y = 50, 100, 150, 200, 250
+     - 10
+     - 80
+
+.. list-table:: Power at TT on the workload, 1.1 GHz (run 004)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - block
+     - 63.3 mW
+   * - macros, as sign-off counts them (estimate)
+     - 50.1 mW
+   * - macros, from their Liberty views (estimate)
+     - about 25 mW
+   * - macros, the specification's figures (estimate)
+     - 25.0 mW
+   * - logic and clock tree
+     - 13.2 mW
+   * - static drop
+     - 1.47% (10.3 mV), limit 2%
+
+The macros' Liberty views are typical-only placeholders. Each gives
+1.345 pJ for each clock edge, or 2.96 mW at 1.1 GHz, and 0.129 mW of
+leakage, which makes 24.7 mW for the eight macros before their data pins.
+Sign-off adds to each macro the specification's figure (4 mW for a 256x128,
+3 mW for a 64x256 and 1.5 mW for a 256x32 macro, 25.0 mW in all), and the
+drop analysis uses that sum. The two are estimates of the same power, so
+the 50.1 mW is a bound. With the specification's macro figures alone the
+block would draw about 38 mW (estimate).
+
+The specification's 2% static limit is shared with the SoC's grid, because
+the drops add. At run 004's figure the SoC's grid and bumps have 0.53%
+(3.7 mV) left.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database into the build
+folder. They are built, not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - Use
+   * - GDS
+     -
+     - the layout
+   * - LEF abstract
+     -
+     - placement and routing at the top
+   * - Liberty
+     - SS (0.63 V, 100 C)
+     - setup at the top
+   * - Liberty
+     - TT (0.7 V, 25 C)
+     - typical timing and power
+   * - Liberty
+     - FF (0.77 V, 0 C)
+     - hold at the top
+   * - Verilog netlist
+     -
+     - gate-level simulation and flat timing
+   * - SPEF
+     - SS, TT and FF, one each
+     - flat timing with the netlist
+   * - SDC
+     - func and shift
+     - the block's constraints in each mode
+   * - Vt report
+     -
+     - Vt shares of the logic cells
+
+Each Liberty view is written in a session with its corner alone, because with
+several corners loaded the fast view takes the slow clock-to-output. It is
+written from an SDC without the inputs' driving cell, because the timing
+model would otherwise count that driver into every arc.
+
+Not checked
+-----------
+
+* Run 004 is not signed off. Its misses are on the pending list: scan_en
+  reaches 10,152 loads unbuffered, so shifting at 100 MHz is not met on this
+  database, hold from scan_in to seven chain heads (-63.3 ps at SS), removal
+  at the reset synchronizers in shift mode (-78.4 ps at SS), and one chain
+  head clocked 58.9 ps after the mean against 45.5 ps. The ECO for the first
+  three (run 005) stopped in detailed routing.
+* Leakage recovery has not run. Run 004 is 97.5% LVT and 2.5% SLVT, short of
+  the specification's 30% RVT.
+* Macro timing and power rest on typical-only views and the specification's
+  figures, so they are estimates.
+* Current density in the grid and the drop above the bumps were not
+  analysed.
+* No test patterns were generated. Only the flush was simulated.
+* The views have not been read at a top level, so flat timing across the
+  boundary is not checked.
+* The kit has no antenna rules, so no antenna check was made.

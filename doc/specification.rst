@@ -299,11 +299,66 @@ slicer's window registers, the register file and the grid pass datapath.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with the long edge west, sized for 53%
-utilization (cells, taps and macros over the core) at the first synthesis.
-With the plan's estimate of about 6,000 um2 of cells and 9,430 um2 of macros
-the core is about 121 x 242 um. The flow computes the outline from the
-synthesized area.
+The die is a 2:1 rectangle with the long edge west, sized for a starting
+utilization of 53% (standard cells, taps and macros over the core) on the
+synthesized netlist. The flow derives it before the floorplan is made
+(``flow/outline.tcl``, with ``REFINER_UTILIZATION = 53`` from
+``flow/config.mk``). For the netlist of run 004 (commit ef111db,
+``LUMA_BINS = 6``) the steps give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - standard cells
+     - 9,111 um2
+     - 61,555 cells of 8,374 um2 as synthesized, with each of the 10,114
+       flops counted as the scan flop that replaces it (SDFHx1, 0.365 um2,
+       for DFFHQNx1, 0.292 um2)
+   * - macros
+     - 9,432 um2
+     - 4 x 16.72 x 84.0 + 2 x 33.25 x 46.8 + 2 x 8.36 x 42.0 um
+   * - taps (estimate)
+     - 210 um2
+     - one tap every 25 um along each 0.27 um row and one at each end, for
+       a core of width W and height 2W, iterated three times with the area
+   * - core area
+     - 35,384 um2
+     - (9,111 + 9,432 + 210) / 0.53
+   * - core width W
+     - 131.76 um
+     - the die is 2:1, and it is the core plus a margin m = 2.16 um (eight
+       rows) on each side, so W (2W + 2m) equals the core area and
+       W = (sqrt(m^2 + 2 x area) - m) / 2 = 131.93 um, rounded to 0.432 um
+       (eight sites)
+   * - core height
+     - 267.84 um
+     - 2W + 2m, rounded to 2.16 um (eight rows)
+   * - core
+     - 131.76 x 267.84 um
+     - 35,291 um2
+   * - die
+     - 136.08 x 272.16 um
+     - 37,036 um2, height over width 2.00
+
+The floorplan database of run 004 reads a starting utilization of 53.03%
+(9,121 um2 of cells, 163 um2 in 5,589 taps and 9,432 um2 of macros). The
+macros cut the rows, so fewer taps are placed than estimated.
+
+The requirements estimate about 48,000 cells, which this design exceeds at
+every allowed ``LUMA_BINS``. Six bins come nearest (61,658 cells at the
+first synthesis, run 002c). The RTL as frozen synthesizes to 61,555 cells
+(run 004), and the routed block of run 004 holds 71,685 placed cells after
+scan insertion, the clock tree and timing repair. The specification's limits
+plan 96,000 cells, and sign-off's size check allows the synthesized netlist
+1.5 times that, not counting buffers and ties. The limits also carry the
+outline as goals: a die area of 36,950 to 37,100 um2 and a height over width
+of 1.99 to 2.01.
+
+The macros and units are placed along the data flow:
 
 * South-east: the four banks in two columns of two, flush with the east and
   south edges. The west column is mirrored so that its pins face east, and
@@ -323,7 +378,9 @@ has a halo wide enough for the hold buffers on its inputs.
 The west edge holds, from north to south, the output, the pixel input and the
 coarse map, each in its neighbour's bit order with the most significant bit
 to the north. The clocks, resets, register port and scan ports are on the
-north edge. Signals route on M2 to M7.
+north edge, west of the weight macros. The west pins are on M4 every
+2.256 um and the north pins on M5 every 0.384 um (run 004). Signals route on
+M2 to M7.
 
 Clock tree, power and scan
 --------------------------
