@@ -100,10 +100,11 @@ route: cts
 	$(ORFS) route
 	$(STAGES) save $(FLOW_WORK) 5
 
+# the stock finish always merges the GDS again, which a sign-off reading it must not meet
 final: route
-	$(STAGES) prepare $(FLOW_WORK)
-	$(ORFS) finish
-	$(STAGES) save $(FLOW_WORK) 6
+	if ! $(STAGES) fresh $(FLOW_WORK) 6; then \
+	  $(STAGES) prepare $(FLOW_WORK) && $(ORFS) finish && $(STAGES) save $(FLOW_WORK) 6; \
+	fi
 
 # Vt mix; give MIN_RVT=30 on a database after leakage recovery
 MIN_RVT ?=

@@ -11,7 +11,14 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(REFINER_FLOW_SDC)
 source $::env(REFINER_FLOW)/layer_rc.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+define_process_corner -ext_model_index 0 X
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+extract 5_eco_before
 
 proc slack_report {label} {
   foreach corner {slow fast} {
@@ -23,10 +30,13 @@ slack_report "before the ECO"
 
 set setup_margin 5
 set hold_margin 10
+set slew_margin 10
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 595 "$electrical slew or capacitance violations with the extracted parasitics"
 set setup_short [expr {[sta::worst_slack -max] < $setup_margin}]
 set hold_short [expr {[sta::worst_slack -min] < $hold_margin}]
-if {!$setup_short && !$hold_short} {
-  utl::info FLW 592 "no endpoint within the margins, the routed block is left as it is"
+if {!$electrical && !$setup_short && !$hold_short} {
+  utl::info FLW 592 "no endpoint or net within the margins, the routed block is left as it is"
   orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
   return
 }
@@ -39,8 +49,14 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# The flow's repair judged slew from estimated wires, and a few high-fanout
+# placement buffers came out over the limit once extracted.
+if {$electrical} {
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+}
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-if {$hold_short} {
+if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
 if {[sta::worst_slack -max] < $setup_margin} {
@@ -109,12 +125,23 @@ dict for {name net} $reroute {
 utl::info FLW 594 "$destroyed nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# the router's settings as the flow's detailed route has them
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter 64 -verbose 1
+  {*}$route_args -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract 5_eco_after
 slack_report "after the ECO"
+utl::info FLW 596 "[expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew or capacitance violations after the ECO"
 orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb

@@ -2,6 +2,7 @@
 # keeps the flow's saved stages while their inputs' content is unchanged
 #   flow/stages.sh prepare WORK   before a flow run
 #   flow/stages.sh save WORK N    after stage N (1 synth to 6 final) has passed
+#   flow/stages.sh fresh WORK N   succeeds when stages 1 to N need no run
 # ORFS redoes a stage when a source is newer than its result, and a new
 # checkout makes every source new. Each stage's inputs are hashed, together
 # with the stages before it. Where the hash is unchanged, the saved results are
@@ -14,6 +15,7 @@ action="$1"
 work="$2"
 results="$work/results/asap7/refiner/base"
 objects="$work/objects/asap7/refiner/base"
+logs="$work/logs/asap7/refiner/base"
 stamps="$work/stamps"
 
 stage_inputs() {
@@ -51,9 +53,11 @@ case "$action" in
     keep=1
     for stage in 1 2 3 4 5 6; do
       stage_hash "$stage" > "$stamps/$stage.next"
-      files=$(ls -d "$results/${stage}_"* 2>/dev/null | sort || true)
+      # results and logs in the order they were made, since ORFS takes some
+      # stages' logs (6_report.log) as targets
+      files=$(ls -d -1 --sort=time --reverse --time-style=full-iso "$results/${stage}_"* "$logs/${stage}_"*.log 2>/dev/null || true)
       if [ "$stage" -eq 1 ] && [ -d "$objects" ]; then
-        files="$(find "$objects" -type f | sort; echo $files)"
+        files="$(find "$objects" -type f -printf '%T@ %p\n' | sort -n | cut -d' ' -f2-; echo $files)"
       fi
       if [ "$keep" -eq 1 ] && [ -f "$stamps/$stage" ] && [ "$(cat "$stamps/$stage")" = "$(stage_hash "$stage")" ]; then
         for file in $files; do
@@ -79,8 +83,14 @@ case "$action" in
     fi
     mv "$stamps/$3.next" "$stamps/$3"
     ;;
+  fresh)
+    # stage N and all before it are saved with their present inputs
+    for stage in $(seq 1 "$3"); do
+      [ -f "$stamps/$stage" ] && [ "$(cat "$stamps/$stage")" = "$(stage_hash "$stage")" ] || exit 1
+    done
+    ;;
   *)
-    echo "usage: $0 prepare|save WORK [STAGE]" >&2
+    echo "usage: $0 prepare|save|fresh WORK [STAGE]" >&2
     exit 2
     ;;
 esac
