@@ -34,3 +34,8 @@ set_input_delay {*}$core -max 0 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg -max 0 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg -min 0 [get_ports cfg_rst_n]
+
+# repair
+# Extraction put the slew of a placement buffer with 95 loads 22% above its
+# estimate (run 006), so the flow splits such nets before they are routed.
+set_max_fanout 32 [current_design]

@@ -46,6 +46,12 @@ export POST_PDN_TCL = $(REFINER_FLOW)/check_supplies.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 
+# repair
+# Repair judges slew from estimated wires, and extraction put a few high-fanout
+# placement buffers 22% over the limit (run 006), so repair keeps a fifth in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

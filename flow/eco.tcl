@@ -33,10 +33,11 @@ set hold_margin 10
 set slew_margin 10
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 595 "$electrical slew or capacitance violations with the extracted parasitics"
-set setup_short [expr {[sta::worst_slack -max] < $setup_margin}]
-set hold_short [expr {[sta::worst_slack -min] < $hold_margin}]
+# only a miss starts the ECO, which then repairs with the margins
+set setup_short [expr {[sta::worst_slack -max] < 0}]
+set hold_short [expr {[sta::worst_slack -min] < 0}]
 if {!$electrical && !$setup_short && !$hold_short} {
-  utl::info FLW 592 "no endpoint or net within the margins, the routed block is left as it is"
+  utl::info FLW 592 "no endpoint or net misses, the routed block is left as it is"
   orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
   return
 }
