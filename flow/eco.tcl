@@ -1,8 +1,8 @@
 # repair ECO on the routed block
-# Mends the setup and hold endpoints that the flow's repair left, as the flow's
-# constraints see them with extracted parasitics. New and resized cells are
-# legalized with the rest locked, and only their nets and their neighbours'
-# nets are routed again.
+# Mends the slew, setup and hold misses that the flow's repair left, as the
+# flow's constraints see them with the parasitics from eco_extract.tcl. New
+# and resized cells are legalized with the rest locked, and only their nets
+# and their neighbours' nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -11,14 +11,15 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(REFINER_FLOW_SDC)
 source $::env(REFINER_FLOW)/layer_rc.tcl
-define_process_corner -ext_model_index 0 X
 
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
-}
-extract 5_eco_before
+# the parasitics come from a session of their own, since extract_parasitics
+# re-encodes the wires it reads and the router then finds shorts everywhere
+set spef $::env(RESULTS_DIR)/5_eco_before.spef
+file delete $spef
+set ::env(ECO_SPEF_NAME) 5_eco_before
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash \
+  $::env(REFINER_FLOW)/eco_extract.tcl >@ stdout 2>@ stderr
+read_spef $spef
 
 proc slack_report {label} {
   foreach corner {slow fast} {
@@ -142,7 +143,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract 5_eco_after
-slack_report "after the ECO"
-utl::info FLW 596 "[expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew or capacitance violations after the ECO"
 orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb

@@ -11,3 +11,4 @@ run,commit,luma_bins,stage,cells,std_area_um2,wns_ss_ps,tns_ss_ps,hold_ff_ps,ove
 003e,059e88c,6,place,60808,,-26.8,-605.1,,,,CI run from a clean clone (6 threads; 003a-d had 8); scan ports timed in functional mode
 004,ef111db,6,final,71685,10299,+5.9,0,-78.4,0,0,routed; sign-off 24 passed; fails structure (allow names) slack (scan_in heads and shift removal) clocks (one port register 59 ps late) electrical (scan_en unbuffered) record
 005,a9ca414,6,eco,,,,,,,,ECO on run 004: scan_en tree, chain head and reset delays placed; detailed route stopped at DRT-1231 (u_splat.queue[0].set[215] SI without access point) after the 0th iteration left 710 violations
+006,2b8e76f,6,final,71740,10306,+8.8,0,+9.5,0,0,flow SDC frees scan_en and scan_mode and times the resets for hold; chain ends on ungated flops; scan_in buffers; sign-off 25 passed; fails only slew (46 pins at up to 0.389 ns on two placement buffers)
