@@ -40,7 +40,7 @@ set hold_short [expr {[sta::worst_slack -min] < 0}]
 if {!$electrical && !$setup_short && !$hold_short} {
   utl::info FLW 592 "no endpoint or net misses, the routed block is left as it is"
   orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
-  return
+  exit
 }
 
 # the cells as routed, to find what the repair adds, resizes or moves
