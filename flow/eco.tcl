@@ -30,13 +30,14 @@ proc slack_report {label} {
 slack_report "before the ECO"
 
 set setup_margin 5
-set hold_margin 10
+set hold_margin 12
 set slew_margin 10
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 595 "$electrical slew or capacitance violations with the extracted parasitics"
-# only a miss starts the ECO, which then repairs with the margins
-set setup_short [expr {[sta::worst_slack -max] < 0}]
-set hold_short [expr {[sta::worst_slack -min] < 0}]
+# Sign-off read a chain head's hold 8 ps below this session's figure (run
+# 008), so an endpoint inside the margins starts the ECO too.
+set setup_short [expr {[sta::worst_slack -max] < $setup_margin}]
+set hold_short [expr {[sta::worst_slack -min] < $hold_margin}]
 if {!$electrical && !$setup_short && !$hold_short} {
   utl::info FLW 592 "no endpoint or net misses, the routed block is left as it is"
   orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
@@ -90,7 +91,7 @@ utl::info FLW 593 "[llength $changed] cells added, resized or moved"
 
 # A new cell can take the access points of a neighbour's pins, and the router
 # then stops on a net that was not touched (DRT-1231), so the nets of every
-# cell within two rows of a changed one are routed again too.
+# cell that shares a 2.2 um tile with a changed one are routed again too.
 set reach [expr {round(2.2 * $dbu)}]
 set bins {}
 foreach inst [$block getInsts] {
@@ -104,8 +105,8 @@ foreach inst [$block getInsts] {
 set reroute {}
 foreach inst $changed {
   set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $reach - 1}]} {$x <= [$box xMax] / $reach + 1} {incr x} {
-    for {set y [expr {[$box yMin] / $reach - 1}]} {$y <= [$box yMax] / $reach + 1} {incr y} {
+  for {set x [expr {[$box xMin] / $reach}]} {$x <= [$box xMax] / $reach} {incr x} {
+    for {set y [expr {[$box yMin] / $reach}]} {$y <= [$box yMax] / $reach} {incr y} {
       if {![dict exists $bins "$x $y"]} continue
       foreach neighbour [dict get $bins "$x $y"] {
         foreach iterm [$neighbour getITerms] {
