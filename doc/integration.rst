@@ -5,11 +5,11 @@ The refiner is a hardened ASAP7 block, one for each ISP pipe, that turns the
 NPU's coarse class map and the full-resolution luma into four class weights
 and two 12-bit colour gains for every pixel, at one pixel per core_clk cycle
 (1.1 GHz). It is placed with its west edge on the pipe's channel, contains
-eight SRAM macros and 71,685 placed cells, and is fed from the SoC's bumps
+eight SRAM macros and 72,049 placed cells, and is fed from the SoC's bumps
 through its own M8 and M9 mesh. The ports, registers and protocols are
 specified in the Refiner interface. The figures on this page are from run
-004, the routed database of record, which is not yet signed off (see Not
-checked).
+008, the routed database of record, built by ``make signoff`` from a clean
+checkout.
 
 Outline and pins
 ----------------
@@ -184,7 +184,7 @@ Scan
 
    * - Chains
      - Clock
-     - Flops a chain (run 004)
+     - Flops a chain (run 008)
    * - 0 to 14
      - core_clk
      - 671 or 672, 10,068 in all
@@ -205,13 +205,13 @@ complement of its input when its length plus the inverters on its links is
 odd. The flop order of each chain, and with it the polarity, is in the
 netlist view. The four flops of the reset synchronizers have an asynchronous
 clear and are on no chain, and no chain ends on a synchronizer's first
-stage. A flush through all 16 chains passed on the database of run 004.
+stage. A flush through all 16 chains passed on the database of run 008.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.7 V (TT) and 0.63 V at the
-slow corner. The drop analysis of run 004 fed each rail from its own bumps on
+slow corner. The drop analysis of run 008 fed each rail from its own bumps on
 a 50 um grid, each bump a 16 um pad fed at points 4 um apart along the M9
 straps of its rail beneath it. The SoC's bumps must be at least this dense
 for the drop figure to hold.
@@ -232,15 +232,15 @@ for the drop figure to hold.
      - 10
      - 80
 
-.. list-table:: Power at TT on the workload, 1.1 GHz (run 004)
+.. list-table:: Power at TT on the workload, 1.1 GHz (run 008)
    :header-rows: 1
 
    * - Item
      - Figure
    * - block
-     - 63.3 mW
+     - 63.2 mW
    * - macros, as sign-off counts them (estimate)
-     - 50.1 mW
+     - 50.0 mW
    * - macros, from their Liberty views (estimate)
      - about 25 mW
    * - macros, the specification's figures (estimate)
@@ -256,11 +256,11 @@ leakage, which makes 24.7 mW for the eight macros before their data pins.
 Sign-off adds to each macro the specification's figure (4 mW for a 256x128,
 3 mW for a 64x256 and 1.5 mW for a 256x32 macro, 25.0 mW in all), and the
 drop analysis uses that sum. The two are estimates of the same power, so
-the 50.1 mW is a bound. With the specification's macro figures alone the
+the 50.0 mW is a bound. With the specification's macro figures alone the
 block would draw about 38 mW (estimate).
 
 The specification's 2% static limit is shared with the SoC's grid, because
-the drops add. At run 004's figure the SoC's grid and bumps have 0.53%
+the drops add. At run 008's figure the SoC's grid and bumps have 0.53%
 (3.7 mV) left.
 
 Hand-off views
@@ -311,13 +311,7 @@ model would otherwise count that driver into every arc.
 Not checked
 -----------
 
-* Run 004 is not signed off. Its misses are on the pending list: scan_en
-  reaches 10,152 loads unbuffered, so shifting at 100 MHz is not met on this
-  database, hold from scan_in to seven chain heads (-63.3 ps at SS), removal
-  at the reset synchronizers in shift mode (-78.4 ps at SS), and one chain
-  head clocked 58.9 ps after the mean against 45.5 ps. The ECO for the first
-  three (run 005) stopped in detailed routing.
-* Leakage recovery has not run. Run 004 is 97.5% LVT and 2.5% SLVT, short of
+* Leakage recovery has not run. Run 008 is 97.8% LVT and 2.2% SLVT, short of
   the specification's 30% RVT.
 * Macro timing and power rest on typical-only views and the specification's
   figures, so they are estimates.

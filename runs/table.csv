@@ -12,3 +12,6 @@ run,commit,luma_bins,stage,cells,std_area_um2,wns_ss_ps,tns_ss_ps,hold_ff_ps,ove
 004,ef111db,6,final,71685,10299,+5.9,0,-78.4,0,0,routed; sign-off 24 passed; fails structure (allow names) slack (scan_in heads and shift removal) clocks (one port register 59 ps late) electrical (scan_en unbuffered) record
 005,a9ca414,6,eco,,,,,,,,ECO on run 004: scan_en tree, chain head and reset delays placed; detailed route stopped at DRT-1231 (u_splat.queue[0].set[215] SI without access point) after the 0th iteration left 710 violations
 006,2b8e76f,6,final,71740,10306,+8.8,0,+9.5,0,0,flow SDC frees scan_en and scan_mode and times the resets for hold; chain ends on ungated flops; scan_in buffers; sign-off 25 passed; fails only slew (46 pins at up to 0.389 ns on two placement buffers)
+007,1f102e3,6,eco,,,,,,,,ECO trial on run 006: extraction in the edit session re-encoded the wires (1.06 million router violations); in a session of its own the first pass met 2462; stopped for memory beside run 008
+008,1f102e3,6,eco,72049,10309,+12.9,0,+13.0,0,0,make signoff from a clean clone (flow at 5e63978); ECO added 2 hold buffers for one chain head (-4.1 ps at 008a); SIGNOFF PASS 28 passed (recorded at cca67d0); hold +7.4 ps at SS
+009,,6,recover,71685,,+8.3,,,,,leakage recovery trial on run 004 (runs/vt-report.rst calls it run 004 recovered): RVT 70.4% SLVT 1.1%; cell leakage at TT 0.1215 to 0.0600 mW; run 004 misses unchanged; not on the signed-off database

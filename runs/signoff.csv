@@ -1,0 +1,19 @@
+name,figure,value
+refiner,bench_cycles,74767
+refiner,bench_grid_pass_cycles,2084
+refiner,bench_latency_cycles,15
+refiner,bench_pixel_rate,1
+refiner,cell_area_um2,10309.1
+refiner,core_area_um2,35290.6
+refiner,die_area_um2,37035.5
+refiner,die_aspect,2
+refiner,excepted_endpoints,184
+refiner,exceptions,16
+refiner,hold_slack_ns,0.007428
+refiner,max_delays_ns,4.909
+refiner,period_ns,0.909
+refiner,power_mw,63.2455
+refiner,setup_slack_ns,0.012895
+refiner,synth_cells,61555
+refiner,timed_endpoints,42676
+refiner,wire_length_um,362650
