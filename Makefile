@@ -18,6 +18,7 @@ ORFS_SETTINGS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS = $(ORFS_SETTINGS) DONT_USE_CELLS='$(DONT_USE)'
 
 SIGNOFF_CONFIG = signoff/refiner.toml
+RECOVERED_CONFIG = signoff/refiner_recovered.toml
 CI_WORK = $(CURDIR)/build/ci
 
 include model/model.mk
@@ -165,7 +166,8 @@ eco: final
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
-# the whole block from the committed files to GDS, then the sign-off and the project's own checks
+# the whole block from the committed files to GDS, its sign-off and the project's own checks, then
+# the leakage recovery from the signed-off block, its sign-off and the hand-off views
 SIGNOFF_WORK = $(CURDIR)/build/signoff_steps
 
 .PHONY: signoff
@@ -181,7 +183,13 @@ signoff: eco
 	  "scan flush through every chain=$(MAKE) --no-print-directory scan_flush ODB=$(ECO_WORK)/6_final.odb" \
 	  "scan flush rejects a bad input=$(MAKE) --no-print-directory test_scan_flush ODB=$(ECO_WORK)/6_final.odb" \
 	  "four-state simulation after reset=$(MAKE) --no-print-directory four_state ODB=$(ECO_WORK)/6_final.odb" \
-	  "four-state simulation rejects a bad input=$(MAKE) --no-print-directory test_four_state ODB=$(ECO_WORK)/6_final.odb"
+	  "four-state simulation rejects a bad input=$(MAKE) --no-print-directory test_four_state ODB=$(ECO_WORK)/6_final.odb" \
+	  "leakage recovery on the closed block=$(MAKE) --no-print-directory recover" \
+	  "sign-off of the recovered block, with its frozen and leakage checks=signoff run $(RECOVERED_CONFIG) --out $(CURDIR)/build/signoff/refiner_recovered" \
+	  "Vt shares after recovery=$(MAKE) --no-print-directory vt_shares ODB=$(RECOVER_WORK)/6_final.odb MIN_RVT=30" \
+	  "scan flush through every chain after recovery=$(MAKE) --no-print-directory scan_flush ODB=$(RECOVER_WORK)/6_final.odb GATE_WORK=$(CURDIR)/build/gate_recovered" \
+	  "four-state simulation after recovery=$(MAKE) --no-print-directory four_state ODB=$(RECOVER_WORK)/6_final.odb GATE_WORK=$(CURDIR)/build/gate_recovered" \
+	  "hand-off views from the recovered block, read back=$(MAKE) --no-print-directory views"
 
 # leakage recovery on the signed-off database, and the hand-off views
 -include flow/recover.mk
