@@ -7,9 +7,12 @@ and two 12-bit colour gains for every pixel, at one pixel per core_clk cycle
 (1.1 GHz). It is placed with its west edge on the pipe's channel, contains
 eight SRAM macros and 72,049 placed cells, and is fed from the SoC's bumps
 through its own M8 and M9 mesh. The ports, registers and protocols are
-specified in the Refiner interface. The figures on this page are from run
-008, the routed database of record, built by ``make signoff`` from a clean
-checkout.
+specified in the Refiner interface. The block is handed over as run 010:
+run 008's closed, routed database, built by ``make signoff`` from a clean
+checkout, after the leakage recovery that swapped 51,725 logic cells to a
+slower threshold flavour and moved nothing. Both sign off. Outline, pins,
+placement, wires and clock tree are the same in both, so the figures of
+run 008 on this page hold for run 010 except where a table names run 010.
 
 Outline and pins
 ----------------
@@ -249,6 +252,16 @@ for the drop figure to hold.
      - 13.2 mW
    * - static drop
      - 1.47% (10.3 mV), limit 2%
+   * - leakage, run 008 (closed)
+     - 1.1487 mW, 1.0312 mW of it in the macros (estimate)
+   * - leakage, run 010 (recovered, handed over)
+     - 1.0897 mW, 1.0312 mW of it in the macros (estimate)
+   * - block, run 010
+     - 63.1 mW
+
+Run 010 is 70.68% RVT, 28.33% LVT and 0.99% SLVT by cell count
+(``runs/vt-report.rst``). Flops, clock buffers and clock gates kept their
+LVT flavour, so the clock tree and its latency did not change.
 
 The macros' Liberty views are typical-only placeholders. Each gives
 1.345 pJ for each clock edge, or 2.96 mW at 1.1 GHz, and 0.129 mW of
@@ -266,8 +279,9 @@ the drops add. At run 008's figure the SoC's grid and bumps have 0.53%
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database into the build
-folder. They are built, not committed.
+``make views`` writes the views from the recovered database (run 010) into
+``build/flow/views``. They are built, not committed; ``make signoff`` builds
+them last.
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +325,7 @@ model would otherwise count that driver into every arc.
 Not checked
 -----------
 
-* Leakage recovery has not run. Run 008 is 97.8% LVT and 2.2% SLVT, short of
-  the specification's 30% RVT.
+* Leakage at SS was not analysed: the sign-off power figure is at TT.
 * Macro timing and power rest on typical-only views and the specification's
   figures, so they are estimates.
 * Current density in the grid and the drop above the bumps were not

@@ -52,7 +52,10 @@ vt_report:
 	  VT_ODB=$(RECOVER_WORK)/6_final.odb VT_REPORT=$(VT_REPORT_WORK)/after.json MIN_RVT=
 	$(VT_REPORT_COMMAND) --after-signoff $(VT_AFTER_SIGNOFF) --output runs/vt-report.rst
 
-# the report must refuse a sign-off report without its leakage figure
+# the report must refuse a sign-off report without its leakage figure; it reads
+# the Vt counts that make vt_report wrote, and names the runs itself
+test_vt_report: VT_BEFORE_RUN = closed
+test_vt_report: VT_AFTER_RUN = recovered
 test_vt_report:
 	rm -rf $(VT_REPORT_WORK)/bad && mkdir -p $(VT_REPORT_WORK)/bad/power
 	cp $(VT_AFTER_SIGNOFF)/power/instances.tsv $(VT_REPORT_WORK)/bad/power/

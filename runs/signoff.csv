@@ -17,3 +17,21 @@ refiner,setup_slack_ns,0.012895
 refiner,synth_cells,61555
 refiner,timed_endpoints,42676
 refiner,wire_length_um,362650
+refiner_recovered,bench_cycles,74767
+refiner_recovered,bench_grid_pass_cycles,2084
+refiner_recovered,bench_latency_cycles,15
+refiner_recovered,bench_pixel_rate,1
+refiner_recovered,cell_area_um2,10309.1
+refiner_recovered,core_area_um2,35290.6
+refiner_recovered,die_area_um2,37035.5
+refiner_recovered,die_aspect,2
+refiner_recovered,excepted_endpoints,184
+refiner_recovered,exceptions,16
+refiner_recovered,hold_slack_ns,0.014109
+refiner_recovered,max_delays_ns,4.909
+refiner_recovered,period_ns,0.909
+refiner_recovered,power_mw,63.0632
+refiner_recovered,setup_slack_ns,0.01
+refiner_recovered,synth_cells,61555
+refiner_recovered,timed_endpoints,42676
+refiner_recovered,wire_length_um,362650
