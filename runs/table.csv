@@ -16,3 +16,4 @@ run,commit,luma_bins,stage,cells,std_area_um2,wns_ss_ps,tns_ss_ps,hold_ff_ps,ove
 008,1f102e3,6,eco,72049,10309,+12.9,0,+13.0,0,0,make signoff from a clean clone (flow at 5e63978); ECO added 2 hold buffers for one chain head (-4.1 ps at 008a); SIGNOFF PASS 28 passed (recorded at cca67d0); hold +7.4 ps at SS
 009,,6,recover,71685,,+8.3,,,,,leakage recovery trial on run 004 (runs/vt-report.rst calls it run 004 recovered): RVT 70.4% SLVT 1.1%; cell leakage at TT 0.1215 to 0.0600 mW; run 004 misses unchanged; not on the signed-off database
 010,8c1caef,6,recover,72049,10309,+10.0,0,+14.1,0,0,make recover on run 008 (scripts at 0ccd471): 51725 cells swapped and none moved; SIGNOFF PASS 29 passed with frozen and leakage goal; RVT 70.68% SLVT 0.99%; leakage at TT 1.1487 to 1.0897 mW (cells 0.1175 to 0.0585)
+011,589aff9,6,recover,72049,10309,+10.0,0,+14.1,0,0,release: make signoff from a clean clone (taken at 8c1caef; 589aff9 from detailed routing on; docs and records only between); 16 of 16 steps; closed SIGNOFF PASS 29 and recovered SIGNOFF PASS 30 with records compared; same swaps and figures as runs 008 and 010
