@@ -208,7 +208,8 @@ complement of its input when its length plus the inverters on its links is
 odd. The flop order of each chain, and with it the polarity, is in the
 netlist view. The four flops of the reset synchronizers have an asynchronous
 clear and are on no chain, and no chain ends on a synchronizer's first
-stage. A flush through all 16 chains passed on the database of run 008.
+stage. A flush through all 16 chains passed on run 008's closed database,
+and in run 011 on the rebuilt closed database and on its recovered one.
 
 Power
 -----
