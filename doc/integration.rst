@@ -321,7 +321,13 @@ them last.
 Each Liberty view is written in a session with its corner alone, because with
 several corners loaded the fast view takes the slow clock-to-output. It is
 written from an SDC without the inputs' driving cell, because the timing
-model would otherwise count that driver into every arc.
+model would otherwise count that driver into every arc. Each Liberty view
+was read back alone and timed against the block at its corner: the
+clock-to-output of out_valid lay within 4.1 ps of the block's (the view is
+the faster) and the setup of pix_valid equalled the block's, in run 010 and
+again in run 011 (``runs/views-readback.rst``). Only that one output and one
+input were compared. The SPEF views of the three corners come from the kit's
+single extraction rule set, so they are equal.
 
 Not checked
 -----------
