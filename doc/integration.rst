@@ -327,7 +327,7 @@ clock-to-output of out_valid lay within 4.1 ps of the block's (the view is
 the faster) and the setup of pix_valid equalled the block's, in run 010 and
 again in run 011 (``runs/views-readback.rst``). Only that one output and one
 input were compared. The SPEF views of the three corners come from the kit's
-single extraction rule set, so they are equal.
+single extraction rule set, so they differ only in their date line (run 011).
 
 Not checked
 -----------
