@@ -35,6 +35,24 @@ refiner_1200,setup_slack_ns,0.011611
 refiner_1200,synth_cells,61555
 refiner_1200,timed_endpoints,42676
 refiner_1200,wire_length_um,368026
+refiner_1200_recovered,bench_cycles,74767
+refiner_1200_recovered,bench_grid_pass_cycles,2084
+refiner_1200_recovered,bench_latency_cycles,15
+refiner_1200_recovered,bench_pixel_rate,1
+refiner_1200_recovered,cell_area_um2,10600.3
+refiner_1200_recovered,core_area_um2,35290.6
+refiner_1200_recovered,die_area_um2,37035.5
+refiner_1200_recovered,die_aspect,2
+refiner_1200_recovered,excepted_endpoints,184
+refiner_1200_recovered,exceptions,16
+refiner_1200_recovered,hold_slack_ns,0.012495
+refiner_1200_recovered,max_delays_ns,4.833
+refiner_1200_recovered,period_ns,0.833
+refiner_1200_recovered,power_mw,69.0791
+refiner_1200_recovered,setup_slack_ns,0.010006
+refiner_1200_recovered,synth_cells,61555
+refiner_1200_recovered,timed_endpoints,42676
+refiner_1200_recovered,wire_length_um,368026
 refiner_recovered,bench_cycles,74767
 refiner_recovered,bench_grid_pass_cycles,2084
 refiner_recovered,bench_latency_cycles,15
