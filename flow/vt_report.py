@@ -58,7 +58,7 @@ def read_run(label, shares_path, signoff_dir):
         raise Unusable(f"{report_path}: the power check did not pass ({power.get('status')})")
     setting = None
     for item in power.get("items", []):
-        match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)$", item.get("text", ""))
+        match = re.search(r"on the run (.+), mode (\S+), corner (\S+)$", item.get("text", ""))
         if item.get("name") == "total" and match:
             setting = match.groups()
     if setting is None:
