@@ -419,45 +419,78 @@ are those of the 1.1 GHz grade, so the sections above hold for it except for
 the clock period and the figures below. Its register port, cfg_clk and shift
 mode are unchanged. The crossings' one-period bounds become 833 ps.
 
-The grade's closed block signs off (run 012c after its ECO, ``SIGNOFF
-PASS``), but its leakage recovery has not run through and no views of it are
-handed over yet. The closed block's figures:
+The grade is handed over as run 014's recovered block: ``make signoff
+GRADE=1200`` from a clean checkout rebuilt the closed block of run 012c
+(the same figures), signed it off, swapped 52,969 of its logic cells to a
+slower threshold flavour, moving none, and signed the recovered block off
+(``runs/014-faster-grade-release.rst``). The figures of both:
 
-.. list-table:: 1.2 GHz grade, run 012c after the ECO
+.. list-table:: 1.2 GHz grade, closed (runs 012c and 014) and recovered (run 014); slacks at SS, TT, FF
    :header-rows: 1
 
    * - Figure
-     - SS
-     - TT
-     - FF
+     - Closed
+     - Recovered, handed over
    * - Setup, func (ps)
-     - +11.6
-     - +124.4
-     - +170.5
+     - +11.6, +124.4, +170.5
+     - +10.0, +110.1, +162.4
    * - Setup, shift (ps)
-     - +588.8
-     - +657.4
-     - +695.5
+     - +588.8, +657.4, +695.5
+     - +537.6, +632.6, +682.7
    * - Hold, func (ps)
-     - +22.3
-     - +22.1
-     - +9.0
-   * - core_clk mean arrival at the port registers (ps)
-     - 358.2
-     -
-     -
+     - +22.3, +22.1, +9.0
+     - +36.5, +24.4, +12.5
+   * - Hold, shift (ps)
+     - +21.2, +22.1, +9.0
+     - +36.5, +24.4, +12.5
+   * - Leakage at TT (mW)
+     - 1.190
+     - 1.107
+   * - Power at TT on the workload (mW)
+     - 69.3
+     - 69.1
+   * - Static IR drop
+     - 1.60% (11.2 mV)
+     - 1.60% (11.2 mV)
+   * - SLVT, LVT, RVT share of cells
+     - 5.89%, 94.08%, 0.03%
+     - 2.51%, 30.31%, 67.19%
 
-Power on the workload at TT and 833 ps is 69.3 mW, 54.7 mW of it in the
-macros at the specification's figures scaled to the clock (estimate), and
-leakage 1.190 mW. The static IR drop is 1.60% (11.2 mV) a rail.
+The core_clk mean arrival at the port registers is 358.2 ps at SS in both.
+Power is at 833 ps, 54.7 mW of it in the macros at the specification's
+figures scaled to the clock (estimate); the macros' leakage is the same
+estimate in both. ``runs/vt-report-1200.rst`` counts the threshold flavours
+and parts the leakage between cells and macros.
 
 The cells differ from the 1.1 GHz grade's in three ways. Setup repair runs
 before detailed placement as well as after the clock tree, and takes more
 cells to SLVT: 5.89% of the 75,461 placed cells against 2.19%. Four clock
 buffers feed the grid pass's partial and result clock gates about 40 ps late
 (useful skew, ``flow/gate_skew.tcl``). The ECO keeps a free site beside each
-cell that it adds. Its leakage recovery and the Vt shares after it have not
-run yet.
+cell that it adds. The recovery leaves setup at func SS on its 10 ps margin,
+as in the 1.1 GHz grade.
+
+The clock trees are those of the closed block in both databases, since the
+recovery swaps no clock cell (``runs/clock-tree-1200.rst``, run 014). In
+func, core_clk reaches its 10,070 registers in 268.3 to 378.5 ps at SS
+(mean 308.2, skew 110.2 ps) and 168.1 to 225.9 ps at FF (mean 190.4, skew
+57.8 ps), and its 8 macros in 256.6 to 268.5 ps at SS and 156.5 to
+164.7 ps at FF. cfg_clk reaches its 48 registers in 54.1 to 56.9 ps at SS
+and 32.4 to 34.8 ps at FF. These are within 2.5 ps of the 1.1 GHz grade's
+figures.
+
+``make views GRADE=1200`` writes this grade's views into
+``build/flow_1200/views``: the same set and corners as the 1.1 GHz grade's
+(Liberty SS for setup, TT for typical timing and power, FF for hold; SPEF at
+each; both modes' SDC at 833 ps), from run 014's recovered database. Read
+back alone, every port's setup, hold and recovery arc equalled the block's
+timing at its corner and every clock-to-output arc lay within 0.08 ps
+(``runs/views-readback-1200.rst``). The derates to add at the top are
+those of the 1.1 GHz grade's list above, with this grade's figures: up to
+30.5 ps to setup and 27.5 ps to hold at SS, 22.0 and 19.7 ps at TT, 17.2 and
+16.0 ps at FF; the earliest output arrival lies up to 25.3 ps (SS), 17.2 ps
+(TT) and 12.1 ps (FF) before the table (pix_ready). The resets' one-period
+bound from the pin is 833 ps for core_rst_n.
 
 Not checked
 -----------

@@ -10,7 +10,7 @@ run,commit,grade,luma_bins,stage,cells,std_area_um2,wns_ss_ps,tns_ss_ps,hold_ff_
 003d,ef111db,1100,6,place,60798,9251,-54.0,-565.6,,0.195,,line end copies kept apart; die 136.08 x 272.16; start utilization 53.03%
 003e,059e88c,1100,6,place,60808,,-26.8,-605.1,,,,CI run from a clean clone (6 threads; 003a-d had 8); scan ports timed in functional mode
 004,ef111db,1100,6,final,71685,10299,+5.9,0,-78.4,0,0,routed; sign-off 24 passed; fails structure (allow names) slack (scan_in heads and shift removal) clocks (one port register 59 ps late) electrical (scan_en unbuffered) record
-005,a9ca414,1100,6,eco,,,,,,,,ECO on run 004: scan_en tree, chain head and reset delays placed; detailed route stopped at DRT-1231 (u_splat.queue[0].set[215] SI without access point) after the 0th iteration left 710 violations
+005,a9ca414,1100,6,eco,,,,,,,,"ECO on run 004: scan_en tree, chain head and reset delays placed; detailed route stopped at DRT-1231 (u_splat.queue[0].set[215] SI without access point) after the 0th iteration left 710 violations"
 006,2b8e76f,1100,6,final,71740,10306,+8.8,0,+9.5,0,0,flow SDC frees scan_en and scan_mode and times the resets for hold; chain ends on ungated flops; scan_in buffers; sign-off 25 passed; fails only slew (46 pins at up to 0.389 ns on two placement buffers)
 007,1f102e3,1100,6,eco,,,,,,,,ECO trial on run 006: extraction in the edit session re-encoded the wires (1.06 million router violations); in a session of its own the first pass met 2462; stopped for memory beside run 008
 008,1f102e3,1100,6,eco,72049,10309,+12.9,0,+13.0,0,0,make signoff from a clean clone (flow at 5e63978); ECO added 2 hold buffers for one chain head (-4.1 ps at 008a); SIGNOFF PASS 28 passed (recorded at cca67d0); hold +7.4 ps at SS
@@ -24,3 +24,5 @@ run,commit,grade,luma_bins,stage,cells,std_area_um2,wns_ss_ps,tns_ss_ps,hold_ff_
 013,bec36ad,1100,6,recover,72049,10309,+10.0,0,+14.1,0,0,"1.1 GHz grade rebuilt from a clean clone after the grade variant: 16 of 16 steps; closed and recovered SIGNOFF PASS; same placed, routed, final and recovered databases byte for byte as run 011"
 012c-route,738c04c,1200,6,final,75440,10598,+6.4,0,+2.2,0,0,"routed before the ECO: sign-off 26 passed; power and ir failed on the workload period (909 ps), record has no row; SLVT 5.89%; ECO router killed for memory beside run 013, then stopped on DRT-1231 twice"
 012c-eco,0eda642,1200,6,eco,75461,10600,+11.6,0,+9.0,0,0,"ECO with pin access computed again: 22 cells, 536 nets, router 15060 to 0 violations in 7 passes; sign-off 28 passed, record open; IR 1.60%; 69.3 mW; SLVT 5.89%"
+014,56e4ecf,1200,6,eco,75461,10600,+11.6,0,+9.0,0,0,"make signoff GRADE=1200 NUM_CORES=8 from a clean clone: rebuilt run 012c's block (placement -4.59 ps, same 22-cell ECO, every sign-off figure equal); SIGNOFF PASS 29 passed with the record"
+014-recover,ba518a1,1200,6,recover,75461,10600,+10.0,0,+12.5,0,0,"make recover in the same run: 52969 cells swapped and none moved; record row committed while the step loop was held; SIGNOFF PASS 30 passed, and with --release; RVT 67.19%, SLVT 2.51%; leakage at TT 1.190 to 1.107 mW"
