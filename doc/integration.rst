@@ -179,7 +179,6 @@ and output ports, core_rst_n and chains 0 to 14, and cfg_clk for the
 register port, cfg_rst_n and chain 15. The specification's limit for the
 scan ports while shifting is 3 ns.
 
-
 The budgets follow the clock tree only once the tree is built: the SDC
 names each budget's reference register when ``::clock_tree_built`` is set,
 and counts from the ideal clock edge before that. The flow's own tree-step
@@ -191,6 +190,7 @@ slack of -482.7 ps at the core reset synchronizer (the flow SDC times
 core_rst_n from the ideal edge to a clear pin 486 ps down the tree). Those
 figures are not the block's. The post-tree repair's log, read with the
 tree-following budgets, gave +0.08 ps on run 014, and sign-off passed.
+
 Scan
 ----
 
