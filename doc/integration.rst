@@ -435,7 +435,10 @@ The grade is handed over as run 014's recovered block: ``make signoff
 GRADE=1200`` from a clean checkout rebuilt the closed block of run 012c
 (the same figures), signed it off, swapped 52,969 of its logic cells to a
 slower threshold flavour, moving none, and signed the recovered block off
-(``runs/014-faster-grade-release.rst``). The figures of both:
+(``runs/014-faster-grade-release.rst``). Run 015, the same command from a
+clean checkout at 74a5621 with every step passing, rebuilt both databases
+byte for byte (``runs/015-faster-grade-whole-run.rst``), so every figure
+below holds for it. The figures of both:
 
 .. list-table:: 1.2 GHz grade, closed (runs 012c and 014) and recovered (run 014); slacks at SS, TT, FF
    :header-rows: 1

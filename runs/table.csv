@@ -26,3 +26,5 @@ run,commit,grade,luma_bins,stage,cells,std_area_um2,wns_ss_ps,tns_ss_ps,hold_ff_
 012c-eco,0eda642,1200,6,eco,75461,10600,+11.6,0,+9.0,0,0,"ECO with pin access computed again: 22 cells, 536 nets, router 15060 to 0 violations in 7 passes; sign-off 28 passed, record open; IR 1.60%; 69.3 mW; SLVT 5.89%"
 014,56e4ecf,1200,6,eco,75461,10600,+11.6,0,+9.0,0,0,"make signoff GRADE=1200 NUM_CORES=8 from a clean clone: rebuilt run 012c's block (placement -4.59 ps, same 22-cell ECO, every sign-off figure equal); SIGNOFF PASS 29 passed with the record"
 014-recover,ba518a1,1200,6,recover,75461,10600,+10.0,0,+12.5,0,0,"make recover in the same run: 52969 cells swapped and none moved; record row committed while the step loop was held; SIGNOFF PASS 30 passed, and with --release; RVT 67.19%, SLVT 2.51%; leakage at TT 1.190 to 1.107 mW"
+015,74a5621,1200,6,eco,75461,10600,+11.6,0,+9.0,0,0,"make signoff GRADE=1200 NUM_CORES=8 from a clean clone, no hold: 20 of 20 steps passed in 4 h 30 min; databases byte for byte those of run 014; SIGNOFF PASS 29 passed with the record"
+015-recover,74a5621,1200,6,recover,75461,10600,+10.0,0,+12.5,0,0,"make recover in the same run: recovered database byte for byte run 014's; SIGNOFF PASS 30 passed; Vt report and views (822 of 822 arcs within 5 ps) equal run 014's"
