@@ -55,8 +55,11 @@ Run 015 rebuilt run 014's block exactly:
   (``base/6_final.odb``), after it (``eco/6_final.odb``) and after recovery
   (``recovered/6_final.odb``). The flow's stage table gives the same hash
   for every stage but the two synthesis steps and global route; from
-  detailed route on the hashes are equal again. Those three differences
-  were not examined.
+  detailed route on the hashes are equal again. The synthesis files carry
+  the clone's path in their source attributes (``1_2_yosys.v`` names it
+  9,969 times). Run 015's ``5_1_grt.odb`` is 24 bytes shorter than run
+  014's; that difference was not examined, and the routed database built
+  from it is equal.
 * The GDS files have the same size; of their 10,015,852 records, only 185
   differ, all of them the date stamps of the library and structure headers
   (read with a record-by-record comparison of the two files).
