@@ -13,6 +13,9 @@ checkout, after the leakage recovery that swapped 51,725 logic cells to a
 slower threshold flavour and moved nothing. Both sign off. Outline, pins,
 placement, wires and clock tree are the same in both, so the figures of
 run 008 on this page hold for run 010 except where a table names run 010.
+Runs 011, 013 and 016 rebuilt both databases from clean checkouts with the
+same figures; run 016 is the release 1.1 run of this grade, at f6422ad
+(``runs/016-release-1100.rst``).
 
 Outline and pins
 ----------------

@@ -28,3 +28,5 @@ run,commit,grade,luma_bins,stage,cells,std_area_um2,wns_ss_ps,tns_ss_ps,hold_ff_
 014-recover,ba518a1,1200,6,recover,75461,10600,+10.0,0,+12.5,0,0,"make recover in the same run: 52969 cells swapped and none moved; record row committed while the step loop was held; SIGNOFF PASS 30 passed, and with --release; RVT 67.19%, SLVT 2.51%; leakage at TT 1.190 to 1.107 mW"
 015,74a5621,1200,6,eco,75461,10600,+11.6,0,+9.0,0,0,"make signoff GRADE=1200 NUM_CORES=8 from a clean clone, no hold: 20 of 20 steps passed in 4 h 30 min; databases byte for byte those of run 014; SIGNOFF PASS 29 passed with the record"
 015-recover,74a5621,1200,6,recover,75461,10600,+10.0,0,+12.5,0,0,"make recover in the same run: recovered database byte for byte run 014's; SIGNOFF PASS 30 passed; Vt report and views (822 of 822 arcs within 5 ps) equal run 014's"
+016,f6422ad,1100,6,eco,72049,10309,+12.9,0,+13.0,0,0,"release 1.1 run of the 1.1 GHz grade: make signoff NUM_CORES=8 from a clean clone, no hold: 20 of 20 steps in 4 h 1 min; same ECO (2 hold buffers, 32 nets) and figures as runs 008, 011 and 013; SIGNOFF PASS 29 passed with the record"
+016-recover,f6422ad,1100,6,recover,72049,10309,+10.0,0,+14.1,0,0,"make recover in the same run: 51725 cells swapped, none moved; SIGNOFF PASS 30 passed, and with --release; RVT 70.68%, SLVT 0.99%; leakage at TT 1.1487 to 1.0897 mW; clock tree and views records (822 of 822 arcs within 5 ps) written again byte for byte"
