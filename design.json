@@ -81,7 +81,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/refiner_func.sdc"
+      "constraints/refiner_flow.sdc"
     ]
   },
   "goal": null,

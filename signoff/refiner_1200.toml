@@ -1,5 +1,5 @@
 include = ["signoff/refiner_1200.limits.toml", "signoff/refiner.power.toml"]
-design = "design.json"
+design = "design_1200.json"
 
 # the 1.2 GHz grade (make GRADE=1200), routed as the flow leaves it (base) or after the ECO (eco)
 # The bench runs at the period that design.json gives, as released.

@@ -1,5 +1,5 @@
 include = ["signoff/refiner_1200.limits.toml", "signoff/refiner.power.toml"]
-design = "design.json"
+design = "design_1200.json"
 
 # the 1.2 GHz grade after leakage recovery (make GRADE=1200 recover), against the closed database it started from
 [vars]
