@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, and
 again by a second reading of the plan and the requirements. Each finding
 below was worked through a concrete case. Findings 1 to 9 are from the first
-review and 10 to 14 from the second. Findings 15 and later were found while
-the specification was written. The last column names the bench run or
+review and 10 to 14 from the second. Findings 15 to 18 were found while the
+specification was written. The plan for the 1.2 GHz grade was reviewed in
+the same way (findings 19 to 22), and so was the plan for the unity gain ECO
+of release 1.2 (findings 23 to 26). The last column names the bench run or
 flow run that covers the finding. Bench runs are named by their plusargs
 (see ``design.json``).
 
@@ -178,3 +180,120 @@ flow run that covers the finding. Bench runs are named by their plusargs
      - The abort is raised while the last pixel is at tap B, the cycle in
        which a complete frame's end is located.
      - test=registers (copy point trials at both kinds of end)
+   * - 19
+     - Two grades did not fit one build session
+     - high
+     - One grade's ``make signoff`` took 213.7 minutes on eight threads
+       (run 011), so both grades in series take 427 of the session's 480
+       minutes. Side by side, two detailed routes at 25 to 28 GB each need
+       more than the host's 48 GB, and 16 threads more than its 15 cores.
+     - ``make signoff`` builds and signs off one grade, chosen by ``GRADE``,
+       and two detailed routes never run at once. The 1.1 GHz grade is
+       rebuilt only when an input that it shares with the 1.2 GHz grade
+       changes.
+     - run 015 (``make signoff GRADE=1200``, 20 of 20 steps in 4 h 30 min)
+       and run 016 (``make signoff``, 20 of 20 steps in 4 h 1 min, detailed
+       route at 27.2 GB), each alone from a clean checkout
+   * - 20
+     - A larger netlist broke the starting utilization window in a fixed
+       outline
+     - high
+     - The check allowed 53 +- 0.5%, which is 166 um2 of growth in the
+       35,290.6 um2 core. Parallel-prefix adders in the 40 blur adders of
+       the grid pass add about 500 um2 (Kogge-Stone) or 170 um2
+       (Brent-Kung), and an outline recomputed one step (0.432 um) wider
+       gives a die of 37,153 um2, over the specification's limit of
+       37,100 um2.
+     - The 1.2 GHz grade keeps the 1.1 GHz die of 136.08 x 272.16 um
+       (``flow/outline_1200.tcl``), and its starting utilization may lie
+       between 53% and 55%. Faster adders are used only on failing paths.
+       None was needed in the RTL, because repair after placement and clock
+       skew at the gates met the paths.
+     - ``make GRADE=1200 start_utilization`` (53.04%, run 012b) and
+       ``make GRADE=1200 test_start_utilization``, steps of runs 014 and 015
+   * - 21
+     - A stage added to the slicer would drop the pixel rate to 0.94
+     - medium
+     - The locator raises pix_ready while fewer than 17 credits are bound,
+       and 15 stages use 16 of them. A 16th stage needs 17, so the input
+       stalls one cycle in 17 (pixel rate 16/17).
+     - Each stage added to the pixel path comes with one more locator
+       credit and one more output buffer word. No stage was added, since
+       the 1.2 GHz grade closed with the RTL as released.
+     - test=workload (pixel_rate 1.0, latency_cycles 15), a goal of the
+       grade's sign-off in runs 014 and 015
+   * - 22
+     - A stage added to the grid pass would collide in the single-port
+       banks
+     - medium
+     - The x and y passes read word w in cycle 2w + 1 and write it back in
+       cycle 2w + 4, with no free bank cycle. One more stage moves every
+       write onto the read of word w + 2, and the y pass can no longer
+       follow the x pass without a gap.
+     - A grid pass stage comes with a slower stream (one word in three or
+       four cycles, about 3,100 cycles a pass) or in pairs, and the gap
+       between the x and y passes is worked out again. No stage was added,
+       because repair and clock skew at the grid pass gates met 833 ps
+       (run 012c).
+     - test=workload (grid_pass_cycles 2,084 of 150,000), test=stalls case
+       review, each checked word by word against the model
+   * - 23
+     - The ECO route stopped on pin access at both grades
+     - medium
+     - Run 012c's ECO of 22 cells stopped in the router's third pass on
+       DRT-1231 at the SI pin of an untouched flop, and a free site on each
+       side of every new cell did not help. Pin access computed again for
+       the whole block then took 34 minutes, 15,060 violations and 28 GB.
+       The 1.1 GHz ECO runs without it and has passed only with 5 cells. An
+       ECO of about 30 cells among the flops of gain_blend meets the same
+       fault.
+     - The ECO route is mended at its cause, the access points saved before
+       global routing, and is confined to the changed nets and their
+       neighbours. It serves both grades and runs alone. The whole block is
+       timed again after it.
+     - the ECO run of each grade, with the router's memory and time in its
+       record. Not yet made.
+   * - 24
+     - The first frame sliced from a written weight grid can still give zero
+       gains
+     - medium
+     - LUMA_BINS = 6. Frame 0 after a reset has every luma below 171, so
+       every pixel is in bin 0, and it closes normally. After the luma step
+       bins 2 to 5 have n = 0. Frame 1 at luma 600 is sliced from bins 3
+       and 4, so all four weights are 0 and both gains are
+       (0 + 128) >> 8 = 0, where frame 0 had 256.
+     - Accepted and stated in the specification. Unity gains cover only the
+       frames before a weight grid exists, and the weight rule gives 0 for
+       an empty cell.
+     - the patched bench's case of a dark first frame and a bright second
+       one, with the zero gains expected by the patched model
+       (``eco/tb.patch``, ``eco/model.patch``). Not yet run.
+   * - 25
+     - A leakage goal at the recovered figure fails by construction
+     - medium
+     - Synthesis maps only to LVT. About 30 new cells and the
+       re-synthesized gates of the saturation stage arrive as LVT at about
+       1.6 nW each at TT, so leakage rises by 0.05 to 0.1 uW over the
+       recovered 1.0897 mW (1.107 mW at 1.2 GHz).
+     - The recovery's swap rule is applied to the new cells after the ECO.
+       The goal is derived from the recovered figure and the ECO's own
+       cells, and is never above the closed block's (1.1487 and 1.190 mW).
+     - the ECO sign-off's leakage goal and ``make vt_shares`` on the ECO'd
+       database. Not yet run.
+   * - 26
+     - The patched bench failed on the released vectors and had no room for
+       a new run
+     - medium
+     - The bench reads ``tests/cases/CASE/expect.hex`` from the project
+       root, and CI holds those to the released model. A patched bench then
+       fails the workload at frame 0, pixel 0 (gains of 256 where the
+       vectors expect 0).
+       The bench already has 12 runs, the most that sign-off allows, and no
+       case ends the first frame after a reset early, so a mutant that sets
+       the flag after a clear-only grid pass survives.
+     - The patched model writes its vectors into a folder of their own
+       (``build/eco/cases``), which the ECO's design description
+       (``eco/design.json``) names. In the patched bench's test=core_reset
+       the first frame after the second reset ends early.
+     - bench and mutants of the ECO sign-off
+       (``signoff/refiner_unity_gain.toml``). Not yet run.
