@@ -244,6 +244,25 @@ no map words, so the next frame that opens takes them. After core_rst_n
 alone, the map source must restart at the first word of a frame. The source
 must also send every word of a frame that ends early.
 
+Output words
+------------
+
+Every output word carries one pixel's four refined weights on out_weight and
+its saturation and hue gains on out_saturation_gain and out_hue_gain, as the
+specification's arithmetic gives them from the weight grid and the active
+SAT_GAIN and HUE_GAIN registers.
+
+Until a frame has closed normally since the last core reset, every output
+word carries zero weights and the unity gain, 256, on both
+out_saturation_gain and out_hue_gain, whatever the gain registers hold. A
+frame that ends early writes no weight grid, so the unity gains stay in
+place after it. From the first frame sliced from a written weight grid on,
+both gains are the weighted sums of the gain registers. A pixel whose window
+then lies in cells that the previous frame left empty carries zero weights
+and gains of 0, which is accepted (the specification's frame order gives an
+example). Release 1.1 outputs gains of 0 in the frames before the first
+normal close.
+
 Output flow
 -----------
 
@@ -382,9 +401,8 @@ Frame sequence and status
 -------------------------
 
 After a core reset the refiner clears the accumulation grid and the weight
-grid (about 260 cycles), so the first frame after reset outputs zero weights
-and zero gains. The refiner then waits for the first update. Before it, and
-during the clear, pix_ready and map_ready are low.
+grid (about 260 cycles). The refiner then waits for the first update.
+Before it, and during the clear, pix_ready and map_ready are low.
 
 After a frame's last pixel is accepted, pix_ready stays low until the grid
 pass has finished (the grid is blurred and normalized into the weight grid

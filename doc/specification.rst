@@ -75,12 +75,25 @@ Grid pass
 
 Frame order
    Frame N is sliced from the weight grid of the last frame before N that
-   closed normally. After a core reset the weight grid is zero, so the first
-   frame outputs zero weights and zero gains. A frame that ends early
-   clears the accumulation grid and leaves the weight grid as it was.
+   closed normally. A frame that ends early clears the accumulation grid and
+   leaves the weight grid as it was. After a core reset the weight grid is
+   zero. Until a frame has closed normally since that reset, every output
+   word carries zero weights, and in release 1.2 both of its gains are the
+   unity gain, 256, whatever the gain registers hold. A frame that ends
+   early writes no weight grid, so the unity gains stay in place after it.
+   Release 1.1 gives these words the gain rule's result for zero weights,
+   which is 0. From the first frame sliced from a written weight grid on,
+   both gains follow the gain rule. A pixel whose window then lies in cells
+   that the previous frame left empty still gets zero weights and zero
+   gains, and this is accepted. With B = 6, for example, a first frame with
+   every luma below 171 fills only bin 0 and leaves bins 2 to 5 at n = 0
+   after the luma step, so a second frame at luma 600, sliced from bins 3
+   and 4, has zero weights and gains of 0.
 
-The reference model (``model/refiner_model.py``) implements exactly these
-rules and is the source of the testbench's expected outputs.
+The reference model (``model/refiner_model.py``) implements these rules as
+release 1.1 has them, and the unity gain ECO's patch of it (in ``eco/``)
+gives release 1.2's unity gains. The model is the source of the testbench's
+expected outputs.
 
 Pipeline
 --------
