@@ -232,3 +232,5 @@ signoff: eco
 -include flow/recover.mk
 -include flow/views.mk
 -include flow/clock_tree.mk
+include eco/eco.mk
+include eco/unity_gain.mk
