@@ -15,8 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test controls
-# scan_en is held high while shifting, so every scan flop takes its chain input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is held high at the scan flops' SE pins while shifting, so each takes its chain input. It is held there and not at the port because the kit's clock gate model passes no rising edge once SE is held at 1, which would leave every flop behind a gate unclocked.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+# the clock gates' SE pins are left free, so each gate passes the clock as it does when open, and scan_en reaches them as a timed tester input.
 # scan_mode is held high in test, so the reset ports drive their domains directly past the synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -36,7 +37,7 @@ source /opt/signoff/sdc.tcl
 
 # core_clk ports and chains 0 to 14
 set core [at_mean_arrival core_clk]
-set core_inputs [concat [get_ports {core_rst_n pix_valid pix_sof pix_eol pix_luma[*] out_ready map_valid map_data[*]}] \
+set core_inputs [concat [get_ports {core_rst_n scan_en pix_valid pix_sof pix_eol pix_luma[*] out_ready map_valid map_data[*]}] \
   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]]
 set core_outputs [concat [get_ports {pix_ready map_ready out_valid out_sof out_eol out_weight[*] out_saturation_gain[*] out_hue_gain[*]}] \
   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]]
