@@ -232,5 +232,6 @@ signoff: eco
 -include flow/recover.mk
 -include flow/views.mk
 -include flow/clock_tree.mk
+-include flow/clocks.mk
 include eco/eco.mk
 include eco/unity_gain.mk
