@@ -33,3 +33,19 @@ test_shift_clocks:
 	grep '^FAIL no database $(SHIFT_CLOCKS_TEST)/missing.odb$$' $(SHIFT_CLOCKS_TEST)/missing.log
 	@echo "test_shift_clocks: the check rejected every bad input"
 
+# the core_clk skew by branch of a routed database (ODB=, with its 6_final.spef):
+# latency and paths at slow and fast, the clock cells' power at typical
+SKEW_NAME ?= $(notdir $(patsubst %/,%,$(dir $(abspath $(ODB)))))
+SKEW_DIR = $(FLOW_WORK)/skew_spread/$(SKEW_NAME)
+SKEW_CORNERS = slow fast typical
+
+.PHONY: skew_spread
+skew_spread:
+	rm -rf $(SKEW_DIR) && mkdir -p $(SKEW_DIR)
+	for corner in $(SKEW_CORNERS); do \
+	  $(CLOCKS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skew_spread.tcl RUN_LOG_NAME_STEM=skew_spread_$(SKEW_NAME)_$$corner \
+	    SKEW_ODB=$(abspath $(ODB)) SKEW_SPEF=$(abspath $(dir $(ODB)))/6_final.spef SKEW_CORNER=$$corner SKEW_DIR=$(SKEW_DIR) \
+	    > $(SKEW_DIR)/$$corner.log || exit 1; \
+	  grep -v '^\[WARNING STA-1212\]' $(SKEW_DIR)/$$corner.log > $(SKEW_DIR)/$$corner.txt; \
+	done
+	cat $(SKEW_DIR)/slow.txt $(SKEW_DIR)/fast.txt $(SKEW_DIR)/typical.txt
