@@ -38,11 +38,15 @@ include model/model.mk
 
 # the README's test command: each step runs, and the last line counts them
 .PHONY: ci
-# The 1.2 GHz grade's synthesis runs beside the first steps, on one thread.
+# The 1.2 GHz grade's synthesis and the unity gain ECO's bench run beside the first steps.
 CI_SYNTH_1200 = $(CI_WORK)/synth_1200
+CI_UNITY_GAIN = $(CI_WORK)/unity_gain
 ci:
 	@rm -rf $(CI_WORK) && mkdir -p $(CI_WORK)
 	@( $(MAKE) --no-print-directory GRADE=1200 synth > $(CI_SYNTH_1200).log 2>&1; echo $$? > $(CI_SYNTH_1200).status ) &
+	@( $(MAKE) --no-print-directory eco_model_test > $(CI_UNITY_GAIN).log 2>&1 && \
+	   signoff run signoff/refiner_unity_gain.toml --only lock,design,bench --out $(CI_UNITY_GAIN) >> $(CI_UNITY_GAIN).log 2>&1; \
+	   echo $$? > $(CI_UNITY_GAIN).status ) &
 	@tests/ci_steps.sh $(CI_WORK) \
 	  "model unit tests=$(MAKE) --no-print-directory model-test" \
 	  "bench vectors reproduce=$(MAKE) --no-print-directory cases_unchanged" \
@@ -51,7 +55,8 @@ ci:
 	  "floorplan check rejects a bad input=$(MAKE) --no-print-directory test_check_floorplan" \
 	  "sign-off early on the placed database=signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(CI_WORK)/early" \
 	  "1.2 GHz grade synthesized=tests/wait_for.sh $(CI_SYNTH_1200).status $(CI_SYNTH_1200).log 1800" \
-	  "1.2 GHz grade sign-off early on its netlist=signoff run signoff/refiner_1200.toml --early $(CURDIR)/build/flow_1200/results/asap7/refiner/base/1_2_yosys.v --out $(CI_WORK)/early_1200"
+	  "1.2 GHz grade sign-off early on its netlist=signoff run signoff/refiner_1200.toml --early $(CURDIR)/build/flow_1200/results/asap7/refiner/base/1_2_yosys.v --out $(CI_WORK)/early_1200" \
+	  "unity gain ECO: patched model tests, sign-off lock, design and bench=tests/wait_for.sh $(CI_UNITY_GAIN).status $(CI_UNITY_GAIN).log 1800"
 
 .PHONY: synth floorplan place cts route final check_floorplan test_check_floorplan start_utilization test_start_utilization
 .PHONY: vt_shares test_vt_shares picture picture_routed power_sources clean_flow
@@ -200,7 +205,8 @@ eco: final
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # the whole block from the committed files to GDS, its sign-off and the project's own checks, then
-# the leakage recovery from the signed-off block, its sign-off and the hand-off views
+# the leakage recovery from the signed-off block, its sign-off and views, and the unity gain ECO on
+# the recovered block, its sign-off, checks and the hand-off views
 SIGNOFF_WORK = $(CURDIR)/build/signoff_steps$(GRADE_SUFFIX)
 
 .PHONY: signoff
@@ -226,7 +232,15 @@ signoff: eco
 	  "four-state simulation after recovery=$(MAKE) --no-print-directory four_state ODB=$(RECOVER_WORK)/6_final.odb GATE_WORK=$(CURDIR)/build/gate$(GRADE_SUFFIX)_recovered" \
 	  "clock tree insertion delay and skew after recovery=$(MAKE) --no-print-directory clock_tree ODB=$(RECOVER_WORK)/6_final.odb" \
 	  "Vt report of the closed and the recovered block=$(MAKE) --no-print-directory vt_report VT_BEFORE_RUN=closed VT_AFTER_RUN=recovered VT_REPORT_OUTPUT=$(FLOW_WORK)/vt-report.rst" \
-	  "hand-off views from the recovered block, read back=$(MAKE) --no-print-directory views VT_REPORT=$(FLOW_WORK)/vt-report.rst"
+	  "hand-off views from the recovered block, read back=$(MAKE) --no-print-directory views VT_REPORT=$(FLOW_WORK)/vt-report.rst" \
+	  "unity gain ECO on the recovered block=$(MAKE) --no-print-directory unity_gain" \
+	  "sign-off of the ECO'd block, with its frozen and leakage checks=signoff run signoff/$(GRADE_NAME)_unity_gain.toml --out $(UNITY_SIGNOFF)" \
+	  "Vt shares after the ECO=$(MAKE) --no-print-directory vt_shares ODB=$(UNITY_WORK)/6_final.odb MIN_RVT=30" \
+	  "scan flush through every chain after the ECO=$(MAKE) --no-print-directory scan_flush ODB=$(UNITY_WORK)/6_final.odb GATE_WORK=$(CURDIR)/build/gate$(GRADE_SUFFIX)_unity_gain" \
+	  "four-state simulation after the ECO=$(MAKE) --no-print-directory four_state ODB=$(UNITY_WORK)/6_final.odb GATE_WORK=$(CURDIR)/build/gate$(GRADE_SUFFIX)_unity_gain" \
+	  "clock tree insertion delay and skew after the ECO=$(MAKE) --no-print-directory clock_tree ODB=$(UNITY_WORK)/6_final.odb" \
+	  "Vt report of the recovered and the ECO'd block=$(MAKE) --no-print-directory unity_gain_vt_report VT_BEFORE_RUN=recovered VT_AFTER_RUN=unity_gain UNITY_VT_REPORT=$(FLOW_WORK)/vt-report-unity-gain.rst" \
+	  "hand-off views from the ECO'd block, read back=$(MAKE) --no-print-directory views VIEWS_FROM=unity_gain VIEWS_DIR=$(FLOW_WORK)/views_unity_gain VT_REPORT=$(FLOW_WORK)/vt-report-unity-gain.rst"
 
 # leakage recovery on the signed-off database, and the hand-off views
 -include flow/recover.mk

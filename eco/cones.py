@@ -252,7 +252,6 @@ def main():
                     "pins": {name: after.resolve(nets[0]) for name, nets in instance.pins.items()},
                     "clock_peers": sorted(register_name(other.name) for other in after.netlist.instances
                                           if SEQUENTIAL.match(other.master) and other is not instance
-                                          and other.name.split(".")[0] == instance.name.split(".")[0]
                                           and after.resolve(other.pins.get("CLK", [""])[0]) == after.resolve(instance.pins["CLK"][0]))}
             if pin == "CLK":
                 continue

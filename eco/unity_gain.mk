@@ -70,3 +70,29 @@ unity_gain_finish:
 	cp $(RECOVER_WORK)/6_final.sdc $(UNITY_WORK)/6_final.sdc
 	$(UNITY_ORFS) do-6_report
 	$(UNITY_ORFS) do-gds
+
+# the whole ECO on the recovered block
+.PHONY: unity_gain
+unity_gain: unity_gain_synth
+	$(MAKE) --no-print-directory unity_gain_cones
+	$(MAKE) --no-print-directory unity_gain_edit
+	$(MAKE) --no-print-directory unity_gain_route
+	$(MAKE) --no-print-directory unity_gain_baseline
+	$(MAKE) --no-print-directory unity_gain_timing
+	$(MAKE) --no-print-directory unity_gain_finish
+
+# Vt shares and TT leakage of the recovered block and of the ECO'd block
+UNITY_VT = $(UNITY_WORK)/vt_report
+UNITY_SIGNOFF = $(CURDIR)/build/signoff/$(GRADE_NAME)_unity_gain
+UNITY_VT_REPORT ?= runs/vt-report-unity-gain$(subst _,-,$(GRADE_SUFFIX)).rst
+
+.PHONY: unity_gain_vt_report
+unity_gain_vt_report:
+	rm -rf $(UNITY_VT) && mkdir -p $(UNITY_VT)
+	$(UNITY_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/check_vt_shares.py RUN_LOG_NAME_STEM=8_vt_before \
+	  VT_ODB=$(UNITY_START) VT_REPORT=$(UNITY_VT)/before.json MIN_RVT=
+	$(UNITY_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/check_vt_shares.py RUN_LOG_NAME_STEM=8_vt_after \
+	  VT_ODB=$(UNITY_WORK)/6_final.odb VT_REPORT=$(UNITY_VT)/after.json MIN_RVT=
+	python3 flow/vt_report.py --change unity_gain --before-run '$(VT_BEFORE_RUN)' --after-run '$(VT_AFTER_RUN)' \
+	  --before-shares $(UNITY_VT)/before.json --after-shares $(UNITY_VT)/after.json \
+	  --before-signoff $(VT_AFTER_SIGNOFF) --after-signoff $(UNITY_SIGNOFF) --output $(UNITY_VT_REPORT)

@@ -123,10 +123,12 @@ while {[llength $pending]} {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]]} { set dead 0 }
     }
     if {!$dead} continue
+    # an input net that lives on keeps a wire to the removed pin, so it is routed again
     foreach iterm [$driver getITerms] {
       set input [$iterm getNet]
       if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
         lappend pending $input
+        lappend touched [$input getName]
       }
     }
     lappend removed [$driver getName]
@@ -203,7 +205,9 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# the new flop's clock, scan enable and chain link come from the nearest chained peer
+# The new flop's clock, scan enable and chain link come from the nearest flop
+# on the same clock whose output feeds the next scan input directly, so that
+# no clock or scan enable net grows by more than a short branch.
 dict for {register flop} [dict get $patch flops] {
   set inst [dict get $registers $register]
   lassign [centre $inst] x y
@@ -211,6 +215,7 @@ dict for {register flop} [dict get $patch flops] {
   foreach peer [dict get $flop clock_peers] {
     if {![dict exists $registers $peer]} continue
     set candidate [dict get $registers $peer]
+    if {![string match SDFH* [[$candidate getMaster] getName]]} continue
     set next ""
     foreach iterm [[[$candidate findITerm QN] getNet] getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {

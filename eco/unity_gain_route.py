@@ -2,8 +2,8 @@
 
 open   removes the wires of the nets that cross a new cell as well
 route  routes the open nets in a scratch design read from DEF, in which every
-       held net is special and its wires are special wires, so that the router
-       neither moves them nor needs access points on their pins
+       held net is special and its wires are obstructions or special wires, so
+       that the router neither moves them nor needs access points on their pins
 merge  copies the new wires into the block, whose other wires stay untouched
 """
 
@@ -141,24 +141,48 @@ def open_nets():
     odb.write_def(block, OPEN_DEF)
 
 
-def hold_as_special(block):
-    """every routed net becomes special, with its wires as special wires"""
+def eco_region(block, reroute, reach):
+    """the box around every pin of the nets to route, widened by reach"""
+    xs, ys = [], []
+    for name in reroute:
+        for iterm in block.findNet(name).getITerms():
+            box = iterm.getInst().getBBox()
+            xs += [box.xMin(), box.xMax()]
+            ys += [box.yMin(), box.yMax()]
+    return odb.Rect(min(xs) - reach, min(ys) - reach, max(xs) + reach, max(ys) + reach)
+
+
+def hold(block, region):
+    """Every routed net becomes special. Its wires inside the region, where the
+    new wires may come near them, become routing obstructions, since the router
+    checks corner spacing against those but not against special wiring. Its
+    wires elsewhere become special wires."""
     held = 0
+    obstructions = 0
+    tech = block.getTech()
     for net in block.getNets():
         wire = net.getWire()
         if wire is None or net.isSpecial():
             continue
-        shapes = wire_shapes(wire)
         special = odb.dbSWire_create(net, "ROUTED")
-        for layer, box, via in shapes:
-            if via is None:
+        for layer, box, via in wire_shapes(wire):
+            near = overlaps(box, [region])
+            if via is None and near:
+                odb.dbObstruction_create(block, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                obstructions += 1
+            elif via is None:
                 odb.dbSBox_create(special, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            elif near:
+                for part in via.getBoxes():
+                    odb.dbObstruction_create(block, part.getTechLayer(), box.xMin() + part.xMin(), box.yMin() + part.yMin(),
+                                             box.xMin() + part.xMax(), box.yMin() + part.yMax())
+                    obstructions += 1
             else:
                 odb.dbSBox_create(special, via, box.xMin(), box.yMin(), "NONE")
         odb.dbWire_destroy(wire)
         net.setSpecial()
         held += 1
-    return held
+    return held, obstructions
 
 
 def route():
@@ -172,14 +196,17 @@ def route():
     design.readDef(OPEN_DEF)
     block = design.getBlock()
     start = time.time()
-    held = hold_as_special(block)
     with open(NETS) as source:
         reroute = [line.rstrip("\n") for line in source if line.strip()]
     for name in reroute:
         net = block.findNet(name)
-        if net is None or net.isSpecial():
+        if net is None or net.getWire() is not None:
             fail(f"net {name} to route is not an open net of the scratch design")
-    print(f"{held} nets held as special wiring in {time.time() - start:.0f} s, {len(reroute)} nets to route", flush=True)
+    region = eco_region(block, reroute, round(3.0 * block.getDbUnitsPerMicron()))
+    held, obstructions = hold(block, region)
+    print(f"{held} nets held, their wires as {obstructions} obstructions inside "
+          f"({region.xMin()}, {region.yMin()}) to ({region.xMax()}, {region.yMax()}) and as special wiring outside, "
+          f"in {time.time() - start:.0f} s, {len(reroute)} nets to route", flush=True)
 
     def tcl(command):
         print(f"% {command}", flush=True)

@@ -106,7 +106,7 @@ def change(before, after):
     return f"{100.0 * (after - before) / before:+.1f}%" if before else "n/a"
 
 
-def write(before, after, output, generator):
+def write(before, after, output, generator, change_made="recovery"):
     workload, mode, corner = before["setting"]
     first, second = before["label"], after["label"]
     shares = [["Flavour", f"Cells, {first}", f"Share, {first}", f"Cells, {second}", f"Share, {second}", "Target"]]
@@ -132,10 +132,18 @@ def write(before, after, output, generator):
 
     met = (100.0 * after["counts"]["RVT"] / after["cells"] >= 30.0
            and 100.0 * after["counts"]["SLVT"] / after["cells"] <= 32.0)
+    if change_made == "unity_gain":
+        opening = (
+            f"The unity gain ECO (make unity_gain) starts from the recovered block of {first}, adds "
+            "its new cells as LVT, as synthesis maps them, and then applies the leakage recovery's "
+            f"swap rule to the new cells alone. Its result is {second}. ")
+    else:
+        opening = (
+            f"The leakage recovery ECO (make recover) starts from the closed, routed block of {first} "
+            "and swaps logic cells to a slower threshold flavour wherever the setup slack allows. "
+            f"Its result is {second}. ")
     introduction = (
-        f"The leakage recovery ECO (make recover) starts from the closed, routed block of {first} "
-        "and swaps logic cells to a slower threshold flavour wherever the setup slack allows. "
-        f"Its result is {second}. Flip-flops, the clock tree, tie cells and macros keep their flavour. "
+        opening + "Flip-flops, the clock tree, tie cells and macros keep their flavour. "
         "Cells are counted by tests/check_vt_shares.py on each run's routed database, with taps, "
         "fill, decap cells and macros left out and tie cells counted. The specification asks for "
         f"RVT on at least 30% of cells and SLVT on at most 32%, which {second} "
@@ -166,6 +174,7 @@ def main():
         parser.add_argument(f"--{side}-shares", required=True)
         parser.add_argument(f"--{side}-signoff", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--change", choices=("recovery", "unity_gain"), default="recovery")
     arguments = parser.parse_args()
 
     try:
@@ -173,13 +182,13 @@ def main():
         after = read_run(arguments.after_run, arguments.after_shares, arguments.after_signoff)
         if before["setting"] != after["setting"]:
             raise Unusable(f"the runs' power comes from different settings: {before['setting']} and {after['setting']}")
-        if before["cells"] != after["cells"]:
+        if arguments.change == "recovery" and before["cells"] != after["cells"]:
             raise Unusable(f"a threshold swap keeps the cell count, but {before['cells']} became {after['cells']}")
     except Unusable as fault:
         print(f"FAIL {fault}")
         sys.exit(1)
 
-    write(before, after, arguments.output, "flow/vt_report.py")
+    write(before, after, arguments.output, "flow/vt_report.py", arguments.change)
     print(f"wrote {arguments.output}")
 
 

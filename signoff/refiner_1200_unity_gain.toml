@@ -105,3 +105,12 @@ reason = "every register is 16 bits wide, and the upper half reads as zero"
 [frozen]
 start = "$work/results/asap7/refiner/recovered/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_frame_control.weights_written*", "_097347_", "_097337_", "_107912_", "_097346_", "_097345_", "_097344_", "_097343_", "_097342_", "_097341_", "_097340_", "_097339_", "_097338_", "_097360_", "_097350_", "_107913_", "_097359_", "_097358_", "_097357_", "_097356_", "_097355_", "_097354_", "_097353_", "_097352_", "_097351_"]
+reason = "the weights_written flop joins a clock leaf and a scan chain, and the gates and hold buffers of the old cones are removed"
+
+# leakage at TT no higher than the recovered block's 1.1073 mW plus the
+# new cells' as synthesis maps them (LVT, 0.00004 mW by Liberty), and below the
+# closed block's
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.1074
