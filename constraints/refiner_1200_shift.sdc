@@ -15,15 +15,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test controls
-# the property is read through sta::get_property because the flow's name check evaluates every get_ query of this file on its own, where $pin does not exist.
+# the property is read through sta::get_property because the flow's name check evaluates every get_ query of this file on its own, where $pin does not exist. The synthesized netlist has no scan flop yet, so the case value below is set only once they exist.
 set scan_enables {}
 foreach pin [all_registers -data_pins] {
   if {[sta::get_property $pin lib_pin_name] eq "SE"} {
     lappend scan_enables $pin
   }
 }
-# scan_en is held high at the scan flops' SE pins while shifting, so each takes its chain input. It is held there and not at the port because the kit's clock gate model passes no rising edge once SE is held at 1, which would leave every flop behind a gate unclocked.
-set_case_analysis 1 $scan_enables
+if {[llength $scan_enables]} {
+  # scan_en is held high at the scan flops' SE pins while shifting, so each takes its chain input. It is held there and not at the port because the kit's clock gate model passes no rising edge once SE is held at 1, which would leave every flop behind a gate unclocked.
+  set_case_analysis 1 $scan_enables
+}
 # the clock gates' SE pins are left free, so each gate passes the clock as it does when open, and scan_en reaches them as a timed tester input.
 # scan_mode is held high in test, so the reset ports drive their domains directly past the synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
