@@ -225,12 +225,15 @@ signoff: eco
 	  "four-state simulation rejects a bad input=$(MAKE) --no-print-directory test_four_state ODB=$(ECO_WORK)/6_final.odb" \
 	  "clock tree insertion delay and skew=$(MAKE) --no-print-directory clock_tree ODB=$(ECO_WORK)/6_final.odb" \
 	  "clock tree measurement rejects a bad input=$(MAKE) --no-print-directory test_clock_tree ODB=$(ECO_WORK)/6_final.odb" \
+	  "a clock edge at every register in both modes=$(MAKE) --no-print-directory shift_clocks ODB=$(ECO_WORK)/6_final.odb" \
+	  "register clock check rejects a bad input=$(MAKE) --no-print-directory test_shift_clocks ODB=$(ECO_WORK)/6_final.odb" \
 	  "leakage recovery on the closed block=$(MAKE) --no-print-directory recover" \
 	  "sign-off of the recovered block, with its frozen and leakage checks=signoff run $(RECOVERED_CONFIG) --out $(CURDIR)/build/signoff/$(GRADE_NAME)_recovered" \
 	  "Vt shares after recovery=$(MAKE) --no-print-directory vt_shares ODB=$(RECOVER_WORK)/6_final.odb MIN_RVT=30" \
 	  "scan flush through every chain after recovery=$(MAKE) --no-print-directory scan_flush ODB=$(RECOVER_WORK)/6_final.odb GATE_WORK=$(CURDIR)/build/gate$(GRADE_SUFFIX)_recovered" \
 	  "four-state simulation after recovery=$(MAKE) --no-print-directory four_state ODB=$(RECOVER_WORK)/6_final.odb GATE_WORK=$(CURDIR)/build/gate$(GRADE_SUFFIX)_recovered" \
 	  "clock tree insertion delay and skew after recovery=$(MAKE) --no-print-directory clock_tree ODB=$(RECOVER_WORK)/6_final.odb" \
+	  "a clock edge at every register in both modes after recovery=$(MAKE) --no-print-directory shift_clocks ODB=$(RECOVER_WORK)/6_final.odb" \
 	  "Vt report of the closed and the recovered block=$(MAKE) --no-print-directory vt_report VT_BEFORE_RUN=closed VT_AFTER_RUN=recovered VT_REPORT_OUTPUT=$(FLOW_WORK)/vt-report.rst" \
 	  "hand-off views from the recovered block, read back=$(MAKE) --no-print-directory views VT_REPORT=$(FLOW_WORK)/vt-report.rst" \
 	  "unity gain ECO on the recovered block=$(MAKE) --no-print-directory unity_gain" \
@@ -239,6 +242,7 @@ signoff: eco
 	  "scan flush through every chain after the ECO=$(MAKE) --no-print-directory scan_flush ODB=$(UNITY_WORK)/6_final.odb GATE_WORK=$(CURDIR)/build/gate$(GRADE_SUFFIX)_unity_gain" \
 	  "four-state simulation after the ECO=$(MAKE) --no-print-directory four_state ODB=$(UNITY_WORK)/6_final.odb GATE_WORK=$(CURDIR)/build/gate$(GRADE_SUFFIX)_unity_gain" \
 	  "clock tree insertion delay and skew after the ECO=$(MAKE) --no-print-directory clock_tree ODB=$(UNITY_WORK)/6_final.odb" \
+	  "a clock edge at every register in both modes after the ECO=$(MAKE) --no-print-directory shift_clocks ODB=$(UNITY_WORK)/6_final.odb" \
 	  "Vt report of the recovered and the ECO'd block=$(MAKE) --no-print-directory unity_gain_vt_report VT_BEFORE_RUN=recovered VT_AFTER_RUN=unity_gain UNITY_VT_REPORT=$(FLOW_WORK)/vt-report-unity-gain.rst" \
 	  "hand-off views from the ECO'd block, read back=$(MAKE) --no-print-directory views VIEWS_FROM=unity_gain VIEWS_DIR=$(FLOW_WORK)/views_unity_gain VT_REPORT=$(FLOW_WORK)/vt-report-unity-gain.rst"
 

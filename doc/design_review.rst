@@ -247,12 +247,14 @@ flow run that covers the finding. Bench runs are named by their plusargs
        The 1.1 GHz ECO runs without it and has passed only with 5 cells. An
        ECO of about 30 cells among the flops of gain_blend meets the same
        fault.
-     - The ECO route is mended at its cause, the access points saved before
-       global routing, and is confined to the changed nets and their
-       neighbours. It serves both grades and runs alone. The whole block is
-       timed again after it.
-     - the ECO run of each grade, with the router's memory and time in its
-       record. Not yet made.
+     - The ECO route never reads the access points saved before global
+       routing. It routes in a scratch design read from DEF, in which every
+       untouched net is held as obstructions or special wiring, so pin access
+       is computed only there. It routes only the changed nets and the nets
+       whose wires cross a new cell, serves both grades and runs alone. The
+       whole block is timed again after it.
+     - runs 017 (1.1 GHz, 239 nets, 11 minutes, 16.6 GB) and 018 (1.2 GHz,
+       241 nets, 12 minutes, 20.3 GB), ``runs/017-unity-gain-eco.rst``
    * - 24
      - The first frame sliced from a written weight grid can still give zero
        gains
@@ -267,7 +269,8 @@ flow run that covers the finding. Bench runs are named by their plusargs
        an empty cell.
      - the patched bench's case of a dark first frame and a bright second
        one, with the zero gains expected by the patched model
-       (``eco/tb.patch``, ``eco/model.patch``). Not yet run.
+       (``eco/tb.patch``, ``eco/model.patch``): frame 1 of the patched
+       test=framing, passed in the ECO sign-off of runs 017 and 018
    * - 25
      - A leakage goal at the recovered figure fails by construction
      - medium
@@ -278,8 +281,8 @@ flow run that covers the finding. Bench runs are named by their plusargs
      - The recovery's swap rule is applied to the new cells after the ECO.
        The goal is derived from the recovered figure and the ECO's own
        cells, and is never above the closed block's (1.1487 and 1.190 mW).
-     - the ECO sign-off's leakage goal and ``make vt_shares`` on the ECO'd
-       database. Not yet run.
+     - the ECO sign-off's leakage goal (1.0898 and 1.1074 mW) and ``make
+       vt_shares`` on the ECO'd database, runs 017 and 018
    * - 26
      - The patched bench failed on the released vectors and had no room for
        a new run
@@ -296,4 +299,4 @@ flow run that covers the finding. Bench runs are named by their plusargs
        (``eco/design.json``) names. In the patched bench's test=core_reset
        the first frame after the second reset ends early.
      - bench and mutants of the ECO sign-off
-       (``signoff/refiner_unity_gain.toml``). Not yet run.
+       (``signoff/refiner_unity_gain.toml``), runs 017 and 018

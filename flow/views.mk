@@ -54,9 +54,10 @@ views_readback:
 	python3 tests/compare_views.py --views $(VIEWS_DIR) --corners $(VIEWS_CORNERS) --record $(VIEWS_DIR)/readback/record.rst
 
 # the committed record, naming the run whose database the views came from
+VIEWS_RECORD ?= runs/views-readback$(subst _,-,$(GRADE_SUFFIX)).rst
 views_record:
 	@test -n "$(RUN)" || { echo "views_record: give the run number, as RUN=006" >&2; exit 1; }
-	python3 tests/compare_views.py --views $(VIEWS_DIR) --corners $(VIEWS_CORNERS) --run $(RUN) --record runs/views-readback$(subst _,-,$(GRADE_SUFFIX)).rst
+	python3 tests/compare_views.py --views $(VIEWS_DIR) --corners $(VIEWS_CORNERS) --run $(RUN) --record $(VIEWS_RECORD)
 
 # the comparison must reject the slow view given for the fast corner, a view without one input's
 # setup arc and one output's arc, and a view with one input's hold arc moved by twice the tolerance

@@ -71,3 +71,21 @@ refiner_recovered,setup_slack_ns,0.01
 refiner_recovered,synth_cells,61555
 refiner_recovered,timed_endpoints,42676
 refiner_recovered,wire_length_um,362650
+refiner_unity_gain,bench_cycles,74767
+refiner_unity_gain,bench_grid_pass_cycles,2084
+refiner_unity_gain,bench_latency_cycles,15
+refiner_unity_gain,bench_pixel_rate,1
+refiner_unity_gain,cell_area_um2,10310.5
+refiner_unity_gain,core_area_um2,35290.6
+refiner_unity_gain,die_area_um2,37035.5
+refiner_unity_gain,die_aspect,2
+refiner_unity_gain,excepted_endpoints,184
+refiner_unity_gain,exceptions,16
+refiner_unity_gain,hold_slack_ns,0.010681
+refiner_unity_gain,max_delays_ns,4.909
+refiner_unity_gain,period_ns,0.909
+refiner_unity_gain,power_mw,63.0648
+refiner_unity_gain,setup_slack_ns,0.008608
+refiner_unity_gain,synth_cells,63003
+refiner_unity_gain,timed_endpoints,42717
+refiner_unity_gain,wire_length_um,363174
