@@ -176,10 +176,12 @@ least the tightest core_clk budget (360 ps in, 410 ps out).
 
 The resets are asserted asynchronously and reach only their synchronizers'
 clear pins, so they have a bound inside the block and no hold check. In
-shift mode scan_en and scan_mode are held at 1, and each port is budgeted
-3,000 ps in and out against its domain's clock: core_clk for the pixel, map
-and output ports, core_rst_n and chains 0 to 14, and cfg_clk for the
-register port, cfg_rst_n and chain 15. The specification's limit for the
+shift mode scan_mode is held at 1 at its port and scan_en at 1 on the scan
+flops' SE pins, and each port is budgeted 3,000 ps in and out against its
+domain's clock: core_clk for the pixel, map and output ports, core_rst_n,
+scan_en and chains 0 to 14, and cfg_clk for the register port, cfg_rst_n
+and chain 15. scan_en also reaches the clock gates' SE pins, where it is
+timed as an input. The specification's limit for the
 scan ports while shifting is 3 ns.
 
 The budgets follow the clock tree only once the tree is built: the SDC
@@ -409,20 +411,28 @@ The latest core_clk sinks are about 96 register file flops (the gains and
 the frame height) behind the register file's clock gates and two buffer
 levels, 50 to 70 ps after the rest.
 
-In shift mode, OpenSTA with the kit's Liberty passes no rising edge through
-the 37 clock gates. The shift SDC holds scan_en high by case analysis, which
-sets each gate's SE pin to 1, and the timer then disables the gate's
-unconditional CLK to GCLK arc, the only one with a rising edge, in favour of
-the conditional arc that SE=1 selects. The 6,652 flops behind the gates then
-have no shift clock, and the shift figures of ``runs/clock-tree.rst`` cover
-only the 3,418 ungated flops. Sign-off reads a copy of the Liberty without
-that condition and times every flop in shift mode (run 011: the worst scan
-link behind a gate holds by 42.5 ps at SS and 14.2 ps at FF). An integrator
-who times the shift SDC view with the kit's Liberty meets the same loss.
-Setting the case value on the flops' SE pins instead of the scan_en port
-times all 10,070 flops and gives sign-off's shift figures exactly. It is not
-yet in the constraints, because the shift SDC is an input of both grades'
-floorplans.
+With the kit's Liberty, OpenSTA passes no rising edge through a clock gate
+whose SE pin is held at 1: it disables the gate's unconditional CLK to GCLK
+arc in favour of the conditional arc that SE=1 selects. Release 1.1's shift
+SDC held the scan_en port at 1, which left the 6,652 flops behind the 37
+gates without a shift clock for an integrator timing the shift SDC view with
+the kit's Liberty, and in the project's own shift sessions. Sign-off reads a
+copy of the Liberty without that condition and timed them all. From release
+1.2 the shift SDC holds scan_en at 1 on the 10,114 scan flops' SE pins
+instead and leaves the gates' SE pins free, so that every flop is clocked in
+shift mode with the kit's Liberty, and the shift figures equal sign-off's
+(1.1 GHz recovered block of run 016: setup +623.4 ps and hold +21.3 ps at
+SS, hold +14.1 ps at FF). ``make shift_clocks`` fails when any register or
+macro clock pin gets no clock edge in either mode. The shift SDC views
+written from release 1.2 list the held pins one by one.
+
+``runs/clock-skew.rst`` takes the core_clk spread apart by branch. The
+110 ps comes from the gates' depth in the tree: the grid pass normalize
+gate's flops come 36 to 39 ps before the ungated mean and the register file's
+setting flops up to 69 ps after it. A tree balanced across the gates would
+not gain setup, because closure relies on the present skew (paths between
+gates would miss by 27 to 39 ps and hold by up to 17 ps at FF), and it would
+change the clock power by under 0.02 mW.
 
 1.2 GHz grade
 -------------
@@ -509,6 +519,78 @@ those of the 1.1 GHz grade's list above, with this grade's figures: up to
 16.0 ps at FF; the earliest output arrival lies up to 25.3 ps (SS), 17.2 ps
 (TT) and 12.1 ps (FF) before the table (pix_ready). The resets' one-period
 bound from the pin is 833 ps for core_rst_n.
+
+Unity gain ECO (release 1.2)
+----------------------------
+
+Release 1.2 changes one output rule. Until a frame has closed normally since
+the last core reset, every output word carries zero weights and unity gains
+(256) on out_saturation_gain and out_hue_gain, where release 1.1 gave gains
+of 0 (specification, Frame order). Ports, registers, latency, throughput,
+outline, pins and the power grid are those of release 1.1. The rule adds one
+register to frame_control, ``weights_written``, which core reset clears and a
+full grid pass sets. It is a scan flop on chain 13, between two of
+gain_blend's product registers, so chain 13 now holds 672 flops and a load
+still takes 672 shift cycles.
+
+The change is made as an ECO on each grade's recovered block
+(``make unity_gain``, ``runs/017-unity-gain-eco.rst``). The patched RTL
+(``eco/rtl.patch``) is synthesized with the frozen settings, the cones of
+the registers whose function changed are copied into the routed block, the
+gates that no longer drive anything are removed, and the new cells are
+placed with every other cell locked. Their nets and the nets whose wires
+cross a new cell are routed again with every other wire held. The 32 new
+logic cells take the leakage recovery's swap rule and all became RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz (run 017)
+     - 1.2 GHz (run 018)
+   * - Cells added, removed, resized, moved
+     - 33, 28, 0, 0
+     - 33, 24, 0, 0
+   * - Nets rerouted
+     - 252
+     - 249
+   * - ECO route: time, peak memory
+     - 11 min, 16.6 GB
+     - 12 min, 20.3 GB
+   * - Setup at func SS, TT, FF
+     - +8.6, +160.1, +230.3 ps
+     - +4.7, +110.1, +162.6 ps
+   * - Hold at SS, TT, FF (both modes)
+     - +12.4, +11.4, +10.7 ps
+     - +34.5, +24.4, +12.6 ps
+   * - Setup at shift SS
+     - +623.4 ps
+     - +537.7 ps
+   * - RVT, SLVT share
+     - 70.68%, 0.99%
+     - 67.19%, 2.51%
+   * - Leakage at TT
+     - 1.0897 mW, as before the ECO
+     - 1.1073 mW, as before the ECO
+   * - IR drop, power on the workload
+     - 1.47%, 63.06 mW
+     - 1.60%, 69.08 mW at 833 ps
+
+Of the removed cells, 24 are the old saturation gates, and in the 1.1 GHz
+grade four are hold buffers that stood on the old gain register inputs. At
+1.2 GHz the worst setup path (a register file setting to its legality flag)
+is not part of the ECO. None of its nets was routed again, but a wire routed
+again beside one of them added coupling, and the path lost 5.9 ps. The
+ECO'd blocks are signed off with ``signoff/refiner_unity_gain.toml`` and
+``signoff/refiner_1200_unity_gain.toml``, which hold them to the locked
+limits, to a ``[frozen]`` table against the recovered database and to a
+leakage goal of the recovered figure plus the new cells' own. Equivalence is
+proved against the patched netlist and the patched RTL.
+
+The hand-off views of release 1.2 come from the ECO'd block
+(``make views VIEWS_FROM=unity_gain``), with the same set, corners and
+read-back as release 1.1's, and the Vt report of the recovered and the
+ECO'd block (``make unity_gain_vt_report``).
 
 Not checked
 -----------

@@ -66,7 +66,7 @@ reach the router:
      - 2 min 51 s
    * - Violations after the first pass, at the end
      - 536, 0
-     - 0 at the end
+     - 717, 0
    * - Wall time, peak memory (8 threads)
      - 11 min 15 s, 16.6 GB
      - 11 min 41 s, 20.3 GB
@@ -129,4 +129,63 @@ setup repair was run.
 The project's own checks on run 017's database passed: Vt shares (RVT
 70.68%, SLVT 0.99%), a flush through all 16 chains (chain 13 now holds 672
 flops, and a load still takes 672 cycles), the four-state simulation after
-reset, and the clock tree measurement.
+reset, the clock tree measurement and a clock edge at every register in both
+modes. The views written from it read back 822 of 822 arcs within 5 ps
+(``runs/views-readback-unity-gain.rst``), and ``runs/vt-report-unity-gain.rst``
+compares its thresholds and leakage with run 016's.
+
+``signoff run signoff/refiner_unity_gain.toml --record``, run again with the
+final shift constraints (commit cb66089), gave ``SIGNOFF PASS`` (29 passed)
+with the same figures and wrote the configuration's row.
+
+1.2 GHz
+-------
+
+Run 018 took the same steps with attempt c's scripts.
+``signoff run signoff/refiner_1200_unity_gain.toml --record`` gave
+``SIGNOFF PASS`` (29 passed) and wrote its row, and the same own checks
+passed on its database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Recovered (run 015)
+     - After the ECO (run 018)
+   * - Setup, func SS / TT / FF
+     - +10.0 / +110.1 / +162.4 ps
+     - +4.7 / +110.1 / +162.6 ps
+   * - Hold, SS / TT / FF (both modes)
+     - +36.5 / +24.4 / +12.5 ps
+     - +34.5 / +24.4 / +12.6 ps
+   * - Setup, shift SS
+     - +537.6 ps
+     - +537.7 ps
+   * - Cells added, removed, resized, moved
+     - none
+     - 33, 24, 0, 0
+   * - Nets rerouted
+     - none
+     - 249
+   * - RVT, SLVT share
+     - 67.19%, 2.51%
+     - 67.19%, 2.51%
+   * - Leakage at TT
+     - 1.1073 mW
+     - 1.1073 mW
+   * - IR drop, power
+     - 1.60%, 69.08 mW
+     - 1.60%, 69.08 mW
+
+The worst setup path after the ECO runs from a register file setting,
+``set_cell_width[4]``, to its legality flag ``cell_area_legal``, none of
+whose nets the ECO touched. Timed alone in OpenSTA on both databases, the
+path is 5.9 ps later after the ECO: 3.7 ps at the fanout-8 buffer
+``place15783``, whose net has the same loads and wire as before, and 1.0 ps
+in the launch clock. The 168 crossing nets routed again include seven clock
+leaf nets, and the added coupling of the wires beside those nets is the
+likely cause. It was not traced further.
+
+Not checked in runs 017 and 018: a clean ``make signoff`` of either grade
+(release 1.2's runs), and the ECO on databases rebuilt with the new shift
+constraints.

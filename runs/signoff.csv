@@ -53,6 +53,24 @@ refiner_1200_recovered,setup_slack_ns,0.010006
 refiner_1200_recovered,synth_cells,61555
 refiner_1200_recovered,timed_endpoints,42676
 refiner_1200_recovered,wire_length_um,368026
+refiner_1200_unity_gain,bench_cycles,74784
+refiner_1200_unity_gain,bench_grid_pass_cycles,2084
+refiner_1200_unity_gain,bench_latency_cycles,15
+refiner_1200_unity_gain,bench_pixel_rate,1
+refiner_1200_unity_gain,cell_area_um2,10602.2
+refiner_1200_unity_gain,core_area_um2,35290.6
+refiner_1200_unity_gain,die_area_um2,37035.5
+refiner_1200_unity_gain,die_aspect,2
+refiner_1200_unity_gain,excepted_endpoints,184
+refiner_1200_unity_gain,exceptions,16
+refiner_1200_unity_gain,hold_slack_ns,0.012579
+refiner_1200_unity_gain,max_delays_ns,4.833
+refiner_1200_unity_gain,period_ns,0.833
+refiner_1200_unity_gain,power_mw,69.0819
+refiner_1200_unity_gain,setup_slack_ns,0.004715
+refiner_1200_unity_gain,synth_cells,63003
+refiner_1200_unity_gain,timed_endpoints,42717
+refiner_1200_unity_gain,wire_length_um,368550
 refiner_recovered,bench_cycles,74767
 refiner_recovered,bench_grid_pass_cycles,2084
 refiner_recovered,bench_latency_cycles,15

@@ -30,3 +30,7 @@ run,commit,grade,luma_bins,stage,cells,std_area_um2,wns_ss_ps,tns_ss_ps,hold_ff_
 015-recover,74a5621,1200,6,recover,75461,10600,+10.0,0,+12.5,0,0,"make recover in the same run: recovered database byte for byte run 014's; SIGNOFF PASS 30 passed; Vt report and views (822 of 822 arcs within 5 ps) equal run 014's"
 016,f6422ad,1100,6,eco,72049,10309,+12.9,0,+13.0,0,0,"release 1.1 run of the 1.1 GHz grade: make signoff NUM_CORES=8 from a clean clone, no hold: 20 of 20 steps in 4 h 1 min; same ECO (2 hold buffers, 32 nets) and figures as runs 008, 011 and 013; SIGNOFF PASS 29 passed with the record"
 016-recover,f6422ad,1100,6,recover,72049,10309,+10.0,0,+14.1,0,0,"make recover in the same run: 51725 cells swapped, none moved; SIGNOFF PASS 30 passed, and with --release; RVT 70.68%, SLVT 0.99%; leakage at TT 1.1487 to 1.0897 mW; clock tree and views records (822 of 822 arcs within 5 ps) written again byte for byte"
+017a,654bdff,1100,6,unity_gain,72054,,,,,0,,"unity gain ECO on run 016's recovered block, held wires as special wiring: routed clean, but the new flop's scan enable came from a frame_control peer 75 um away and 26 pins of that net broke slew (345-365 ps against 320); not signed off"
+017b,773e353,1100,6,unity_gain,72054,10311,+8.6,0,+10.7,0,12,"new flop linked to the nearest flop: timing clean; sign-off failed DRC (2 M1.A.1 stubs of removed loads, 3 M2.S.6 and 7 M3.S.6 corner spacing against special wiring) and frozen (two except names matching nothing); run before those fixes were committed"
+017,773e353,1100,6,unity_gain,72054,10311,+8.6,0,+10.7,0,0,"held wires near the ECO as obstructions, removed loads' nets routed again: 239 nets routed in 11 min at 16.6 GB; 33 cells added, 28 removed, 252 nets rerouted; SIGNOFF PASS refiner_unity_gain 29 passed, record written at cb66089's constraints; leakage 1.0897 mW; views 822 of 822"
+018,773e353,1200,6,unity_gain,75470,10602,+4.7,0,+12.6,0,0,"the same ECO on run 015's recovered block: 241 nets routed in 12 min at 20.3 GB; 33 cells added, 24 removed, 249 nets rerouted; SIGNOFF PASS refiner_1200_unity_gain 29 passed, record written; setup -5.3 ps from coupling on an untouched path; leakage 1.1073 mW"
