@@ -212,6 +212,9 @@ Scan
      - cfg_clk
      - 46
 
+In release 1.2 the unity gain ECO's flop joins chain 13, which then holds
+672 flops (10,069 on core_clk in all).
+
 Chain k runs from scan_in[k] to scan_out[k]. While shifting, both clocks
 run at 100 MHz, scan_en and scan_mode are 1, and both resets are held high.
 scan_en selects the scan input of each scan flop and opens each clock gate

@@ -134,6 +134,9 @@ modes. The views written from it read back 822 of 822 arcs within 5 ps
 (``runs/views-readback-unity-gain.rst``), and ``runs/vt-report-unity-gain.rst``
 compares its thresholds and leakage with run 016's.
 
+The ECO leaves the floorplan as it is, and ``make start_utilization`` on
+both grades' floorplans still passed (53.03% and 53.04%).
+
 ``signoff run signoff/refiner_unity_gain.toml --record``, run again with the
 final shift constraints (commit cb66089), gave ``SIGNOFF PASS`` (29 passed)
 with the same figures and wrote the configuration's row.
@@ -144,7 +147,8 @@ with the same figures and wrote the configuration's row.
 Run 018 took the same steps with attempt c's scripts.
 ``signoff run signoff/refiner_1200_unity_gain.toml --record`` gave
 ``SIGNOFF PASS`` (29 passed) and wrote its row, and the same own checks
-passed on its database.
+passed on its database. Its views read back 822 of 822 arcs within 5 ps
+(``runs/views-readback-unity-gain-1200.rst``).
 
 .. list-table::
    :header-rows: 1
