@@ -1,8 +1,3 @@
-# unity gain ECO: the patched netlist's new cones into the recovered block
-# The cones come from eco/cones.py. Every cell of the recovered block stays
-# where it is. Fill is taken out only where the new cells go, and the wires
-# of the changed nets and of the nets that cross the new cells are removed,
-# for eco/unity_gain_route.py to route again.
 package require json
 
 read_db $::env(UNITY_START)
@@ -176,7 +171,8 @@ if {[dict size $placed] != [llength $added]} {
   utl::error FLW 807 "[expr {[llength $added] - [dict size $placed]}] new cells have no placed neighbour"
 }
 
-# room for them: the fill around each first place
+# room for them: fill is taken out around each first place only, and every
+# other cell of the recovered block stays where it is
 set reach_x [expr {round(1.5 * $dbu)}]
 set reach_y [expr {round(0.6 * $dbu)}]
 set cleared {}

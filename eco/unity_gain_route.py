@@ -1,10 +1,7 @@
 """Routing of the unity gain ECO's nets, with every other wire held.
 
-open   removes the wires of the nets that cross a new cell as well
-route  routes the open nets in a scratch design read from DEF, in which every
-       held net is special and its wires are obstructions or special wires, so
-       that the router neither moves them nor needs access points on their pins
-merge  copies the new wires into the block, whose other wires stay untouched
+The router runs in a scratch design read from DEF, so it never reads the
+access points that the routed block saved before its own ECOs and swaps.
 """
 
 import os

@@ -190,6 +190,17 @@ in the launch clock. The 168 crossing nets routed again include seven clock
 leaf nets, and the added coupling of the wires beside those nets is the
 likely cause. It was not traced further.
 
+Holding the seven clock leaf nets as obstructions instead of routing them
+again (a scratch run on run 018's placed database, not committed) routed
+235 nets clean and gave +5.3 ps at func SS in the timing step's own session,
+so the clock wires are not the main cause, and the route was left as it is.
+
+``make unity_gain NUM_CORES=8``, the step that ``make signoff`` runs, was
+then run as one target on run 016's recovered block (29 minutes). It wrote
+run 017's ECO'd database again byte for byte (6_final.odb, SHA-1
+89347a3d...), and a GDS that differs from run 017's only in its 226 date
+records.
+
 Not checked in runs 017 and 018: a clean ``make signoff`` of either grade
 (release 1.2's runs), and the ECO on databases rebuilt with the new shift
 constraints.

@@ -101,7 +101,7 @@ what = "constant_output"
 names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
 reason = "every register is 16 bits wide, and the upper half reads as zero"
 
-# the ECO adds and removes cells, and leaves every other cell, pin and wire of the clock tree in place
+# the ECO adds and removes cells, and leaves every other cell and the clock tree's cells where they are
 [frozen]
 start = "$work/results/asap7/refiner/recovered/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
