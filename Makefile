@@ -237,7 +237,7 @@ signoff: eco
 	  "Vt report of the closed and the recovered block=$(MAKE) --no-print-directory vt_report VT_BEFORE_RUN=closed VT_AFTER_RUN=recovered VT_REPORT_OUTPUT=$(FLOW_WORK)/vt-report.rst" \
 	  "hand-off views from the recovered block, read back=$(MAKE) --no-print-directory views VT_REPORT=$(FLOW_WORK)/vt-report.rst" \
 	  "unity gain ECO on the recovered block=$(MAKE) --no-print-directory unity_gain" \
-	  "sign-off of the ECO'd block, with its frozen and leakage checks=signoff run signoff/$(GRADE_NAME)_unity_gain.toml --out $(UNITY_SIGNOFF)" \
+	  "sign-off of the ECO'd block, with its frozen and leakage checks=$(MAKE) --no-print-directory eco_cases && signoff run signoff/$(GRADE_NAME)_unity_gain.toml --out $(UNITY_SIGNOFF)" \
 	  "Vt shares after the ECO=$(MAKE) --no-print-directory vt_shares ODB=$(UNITY_WORK)/6_final.odb MIN_RVT=30" \
 	  "scan flush through every chain after the ECO=$(MAKE) --no-print-directory scan_flush ODB=$(UNITY_WORK)/6_final.odb GATE_WORK=$(CURDIR)/build/gate$(GRADE_SUFFIX)_unity_gain" \
 	  "four-state simulation after the ECO=$(MAKE) --no-print-directory four_state ODB=$(UNITY_WORK)/6_final.odb GATE_WORK=$(CURDIR)/build/gate$(GRADE_SUFFIX)_unity_gain" \
