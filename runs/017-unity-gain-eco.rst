@@ -196,10 +196,10 @@ again (a scratch run on run 018's placed database, not committed) routed
 so the clock wires are not the main cause, and the route was left as it is.
 
 ``make unity_gain NUM_CORES=8``, the step that ``make signoff`` runs, was
-then run as one target on run 016's recovered block (29 minutes). It wrote
-run 017's ECO'd database again byte for byte (6_final.odb, SHA-1
-89347a3d...), and a GDS that differs from run 017's only in its 226 date
-records.
+then run as one target on each grade's recovered block (29 and 28 minutes).
+It wrote run 017's and run 018's ECO'd databases again byte for byte
+(6_final.odb, SHA-1 89347a3d... and 76e9a1fa...), and GDS files that differ
+from theirs only in the date records.
 
 Not checked in runs 017 and 018: a clean ``make signoff`` of either grade
 (release 1.2's runs), and the ECO on databases rebuilt with the new shift
