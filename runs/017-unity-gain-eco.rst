@@ -201,6 +201,10 @@ It wrote run 017's and run 018's ECO'd databases again byte for byte
 (6_final.odb, SHA-1 89347a3d... and 76e9a1fa...), and GDS files that differ
 from theirs only in the date records.
 
+As a check ahead of the release runs, ``signoff run ... --release`` on both
+ECO'd databases (runs 017 and 018, at commit 10ea66a) gave ``SIGNOFF PASS``
+with 30 checks passed each, the record check among them.
+
 Not checked in runs 017 and 018: a clean ``make signoff`` of either grade
 (release 1.2's runs), and the ECO on databases rebuilt with the new shift
 constraints.
