@@ -18,15 +18,19 @@ objects="$work/objects/asap7/refiner/base"
 logs="$work/logs/asap7/refiner/base"
 stamps="$work/stamps"
 
+# Each stage's hash covers the stages before it, so a file is listed at the
+# first stage that reads it, directly or through source. Every listed file
+# must exist.
 stage_inputs() {
   case "$1" in
-    1) echo rtl/*.v rtl/macro/*.v constraints/refiner_func.sdc constraints/refiner_flow.sdc flow/config.mk ;;
-    2) echo flow/outline.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
-         flow/check_supplies.tcl flow/checks.tcl flow/geometry.tcl constraints/refiner_shift.sdc ;;
-    3) echo flow/stitch.tcl flow/check_place.tcl flow/report_place.tcl ;;
-    4) echo flow/pre_cts.tcl flow/post_cts.tcl ;;
-    5) echo flow/route_hooks.tcl ;;
-    6) echo flow/layer_rc.tcl ;;
+    1) echo rtl/*.v rtl/macro/*.v constraints/refiner_func.sdc constraints/refiner_flow.sdc /opt/signoff/sdc.tcl \
+         flow/config.mk ;;
+    2) echo flow/outline.tcl flow/pins.tcl flow/geometry.tcl flow/scan.tcl flow/checks.tcl flow/macros.tcl \
+         flow/taps.tcl flow/pdn.tcl flow/check_supplies.tcl flow/layer_rc.tcl constraints/refiner_shift.sdc ;;
+    3) echo flow/check_place.tcl flow/stitch.tcl flow/report_place.tcl ;;
+    4) echo flow/pre_cts.tcl flow/post_cts.tcl flow/hang_macro_clocks.tcl ;;
+    5) ;;
+    6) ;;
   esac
   grade_inputs "$1"
 }
@@ -44,6 +48,19 @@ grade_inputs() {
   esac
 }
 
+check_inputs() {
+  local stage file missing=0
+  for stage in 1 2 3 4 5 6; do
+    for file in $(stage_inputs "$stage"); do
+      if [ ! -f "$file" ]; then
+        echo "stages: stage $stage input $file does not exist" >&2
+        missing=1
+      fi
+    done
+  done
+  [ "$missing" -eq 0 ]
+}
+
 stage_hash() {
   local stage="$1" previous=""
   if [ "$stage" -gt 1 ]; then previous="$(stage_hash $((stage - 1)))"; fi
@@ -51,13 +68,15 @@ stage_hash() {
     echo "$previous"
     echo "LUMA_BINS=${LUMA_BINS:-} DONT_USE=${DONT_USE:-} SYNTH_DONT_USE=${SYNTH_DONT_USE:-}"
     for file in $(stage_inputs "$stage"); do
-      if [ -f "$file" ]; then
-        echo "$file"
-        cat "$file"
-      fi
+      echo "$file"
+      cat "$file"
     done
   } | sha256sum | cut -d' ' -f1
 }
+
+if ! check_inputs; then
+  exit 1
+fi
 
 case "$action" in
   prepare)
