@@ -29,7 +29,8 @@ Ports
      - in
      - 1
      -
-     - Register port clock, 250 MHz, asynchronous to core_clk
+     - Register port clock, 250 MHz, asynchronous to core_clk. It may stop
+       between accesses, once cfg_ack is low.
    * - core_rst_n
      - in
      - 1
@@ -175,6 +176,8 @@ Valid/ready rules
 
 A word moves on a rising edge of core_clk at which both valid and ready are
 high. The refiner's ready outputs are registered and can fall in any cycle.
+While a pixel is held at the port, one more pixel can be taken into the
+port's skid.
 A source may hold valid low for any number of cycles and may change its data
 while valid is low. out_valid, once high, stays high and out_sof, out_eol,
 out_weight and both gains stay unchanged until the word has moved. out_ready
@@ -240,7 +243,9 @@ refiner buffers one coarse row ahead of the pixels. A pixel waits at the
 port, with pix_ready low, until every word of its coarse row has arrived.
 
 A frame that is dropped because its pix_sof is missing never opens and takes
-no map words, so the next frame that opens takes them. After core_rst_n
+no map words, so the next frame that opens takes them. Every later frame
+then takes the map of the frame before it, until a core reset after which
+the map source restarts at the first word of a frame. After core_rst_n
 alone, the map source must restart at the first word of a frame. The source
 must also send every word of a frame that ends early.
 
@@ -316,13 +321,15 @@ Registers
      - 0
      - Sticky flags, write 1 to clear: [0] ``stray_pixel``, [1]
        ``frame_short``, [2] ``eol_mismatch``, [3] ``set_refused``, [4]
-       ``write_ignored``, [5] reserved (reads 0)
+       ``write_ignored``, [5] reserved (reads 0). An event in the cycle of
+       its clear leaves the flag set.
    * - 0x03
      - STATE
      - [2:0]
      - 0
      - Read only: [0] ``configured`` (a set has been copied since reset), [1]
-       ``frame_open``, [2] ``grid_busy`` (clear or grid pass running)
+       ``frame_open`` (stays 1 through an early end), [2] ``grid_busy``
+       (clear or grid pass running)
    * - 0x04
      - IMAGE_WIDTH
      - [11:0]
@@ -394,20 +401,25 @@ an update:
 
 A set written during frame N, with its update written before frame N's last
 pixel has been located, is used from frame N+1. An update written after that
-cycle is used from frame N+2. The order of an update write and a copy point that
-fall in the same core_clk cycle is resolved as "update first".
+cycle is used from frame N+2. An update written while no frame is open is
+therefore used from the second frame after it. To start a stream with a new
+set, software resets the core and configures it. The order of an update
+write and a copy point that fall in the same core_clk cycle is resolved as
+"update first".
 
 Frame sequence and status
 -------------------------
 
 After a core reset the refiner clears the accumulation grid and the weight
 grid (about 260 cycles). The refiner then waits for the first update.
+An update written during the clear is copied when the clear ends.
 Before it, and during the clear, pix_ready and map_ready are low.
 
 After a frame's last pixel is accepted, pix_ready stays low until the grid
 pass has finished (the grid is blurred and normalized into the weight grid
 and the accumulation grid is cleared) and row 0 of the next frame's map has
-arrived. Stray pixels between frames wait for the same point. The next frame
+arrived. Stray pixels wait for the same point, and those before the first
+frame wait for its row 0. The next frame
 is sliced from the new weight grid. The
 grid pass takes about 2,200 cycles, against the specification's limit of
 150,000.
