@@ -379,10 +379,10 @@ Clock trees
 clock port to every clock pin, with extracted parasitics, the derates unset
 and the clock port driven by an ideal edge. The macros hang on the register
 tree about 50 ps ahead of the registers' mean arrival
-(``flow/hang_macro_clocks.tcl``). Run 011's closed and recovered databases
-give the same figures (``runs/clock-tree.rst``).
+(``flow/hang_macro_clocks.tcl``). Run 019's closed and recovered databases
+give the same figures, in shift as in func (``runs/clock-tree.rst``).
 
-.. list-table:: Insertion delay in functional mode, run 011 (ps)
+.. list-table:: Insertion delay in functional mode, run 019 (ps)
    :header-rows: 1
 
    * - Clock

@@ -34,3 +34,6 @@ run,commit,grade,luma_bins,stage,cells,std_area_um2,wns_ss_ps,tns_ss_ps,hold_ff_
 017b,773e353,1100,6,unity_gain,72054,10311,+8.6,0,+10.7,0,12,"new flop linked to the nearest flop: timing clean; sign-off failed DRC (2 M1.A.1 stubs of removed loads, 3 M2.S.6 and 7 M3.S.6 corner spacing against special wiring) and frozen (two except names matching nothing); run before those fixes were committed"
 017,773e353,1100,6,unity_gain,72054,10311,+8.6,0,+10.7,0,0,"held wires near the ECO as obstructions, removed loads' nets routed again: 239 nets routed in 11 min at 16.6 GB; 33 cells added, 28 removed, 252 nets rerouted; SIGNOFF PASS refiner_unity_gain 29 passed, record written at cb66089's constraints; leakage 1.0897 mW; views 822 of 822"
 018,773e353,1200,6,unity_gain,75470,10602,+4.7,0,+12.6,0,0,"the same ECO on run 015's recovered block: 241 nets routed in 12 min at 20.3 GB; 33 cells added, 24 removed, 249 nets rerouted; SIGNOFF PASS refiner_1200_unity_gain 29 passed, record written; setup -5.3 ps from coupling on an untouched path; leakage 1.1073 mW"
+019,23cfaec,1100,6,eco,72049,10309,+12.9,0,+13.0,0,0,"1.1 GHz grade's make signoff NUM_CORES=8 from a clean clone at 23cfaec (new shift SDC, stage input lists), with the unity gain ECO in the loop: 32 of 32 steps in 4 h 5 min; closed databases equal run 016's SHA-1; SIGNOFF PASS refiner 29 passed"
+019-recover,23cfaec,1100,6,recover,72049,10309,+10.0,0,+14.1,0,0,"make recover in the same run: the same 51725 swaps and database as run 016; SIGNOFF PASS refiner_recovered 30 passed, and with --release"
+019-unity-gain,23cfaec,1100,6,unity_gain,72054,10311,+8.6,0,+10.7,0,0,"make unity_gain in the same run: database equals run 017's (89347a3d); 33 cells added, 28 removed, 252 nets rerouted; pin access 2 min, route 3 min, router peak 15.4 GB; SIGNOFF PASS refiner_unity_gain 30 passed, and with --release; views 822 of 822"
